@@ -321,9 +321,10 @@ class PfpModel:
             self.staged_valid[word] = True
             return
 
-        # A failed commit changes nothing but the error flag.
+        # Every word 3 ends the staging, whether or not it commits.
         if self.staged_row != (layer, row) or not all(self.staged_valid):
             self.error |= ERROR_ROW_INCOMPLETE
+            self.staged_valid = [False, False, False]
             return
 
         value = data << 96

@@ -315,11 +315,12 @@ def test_other_row_replaces_staging():
     assert model.reg_read(ADDRESS_ERROR) == ERROR_ROW_INCOMPLETE
     assert read_row(model, 2, 4) == 0
 
+    # The failed word 3 also dropped the staged word 0 of row 5.
     model.reg_write(ADDRESS_ERROR, ERROR_ROW_INCOMPLETE)
     write_row(model, 2, 5, 0, words=(1, 2))
     model.reg_write(tableau_address(2, 5, 3), 0)
-    assert read_row(model, 2, 5) == 7
-    assert model.reg_read(ADDRESS_ERROR) == 0
+    assert model.reg_read(ADDRESS_ERROR) == ERROR_ROW_INCOMPLETE
+    assert read_row(model, 2, 5) == 0
 
 
 def test_commit_clears_staging():
