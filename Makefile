@@ -1,0 +1,64 @@
+FLOW_HOME ?= /opt/orfs/flow
+WORK_HOME := $(CURDIR)/build/orfs
+NUM_CORES := 8
+OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+
+.PHONY: all
+all: tile-place
+
+# TILE
+TILE_CONFIG := $(CURDIR)/flow/pfp_tile/config.mk
+TILE_RESULTS := $(WORK_HOME)/results/asap7/pfp_tile/base
+TILE_REPORTS := $(WORK_HOME)/reports/asap7/pfp_tile/base
+TILE_LOGS := $(WORK_HOME)/logs/asap7/pfp_tile/base
+
+TILE_RTL := $(addprefix rtl/, \
+  pfp_tile.v \
+  pfp_shot_lane.v \
+  pfp_twirl_gen.v \
+  pfp_clock_gate.v \
+  pfp_params.vh)
+
+TILE_FLOORPLAN_SCRIPTS := \
+  flow/pfp_tile/core_size.tcl \
+  flow/common/scan_swap.tcl \
+  flow/pfp_tile/pdn.tcl \
+  flow/pfp_tile/pins.tcl
+
+TILE_PLACE_SCRIPTS := flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on make's command
+# line. DFFHQx4 has no scan twin. Synthesis also leaves out RVT and SLVT, so
+# that the logic starts in LVT and SLVT comes only from timing repair.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+TILE_SYNTH_DONT_USE := $(TILE_DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
+
+TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
+
+.PHONY: tile-synth tile-floorplan tile-place tile-check
+tile-synth: $(TILE_RESULTS)/1_synth.odb
+tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
+tile-place: $(TILE_RESULTS)/3_place.odb $(TILE_REPORTS)/3_func_timing.rpt
+
+$(TILE_RESULTS)/1_synth.odb: $(TILE_RTL) $(TILE_CONFIG) constraints/pfp_tile/flow.sdc
+	$(TILE_ORFS) clean_synth
+	$(TILE_ORFS) 'DONT_USE_CELLS=$(TILE_SYNTH_DONT_USE)' synth
+
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(TILE_FLOORPLAN_SCRIPTS)
+	$(TILE_ORFS) 'DONT_USE_CELLS=$(TILE_DONT_USE)' do-floorplan
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_PLACE_SCRIPTS)
+	$(TILE_ORFS) 'DONT_USE_CELLS=$(TILE_DONT_USE)' do-place
+
+$(TILE_REPORTS)/3_func_timing.rpt: $(TILE_RESULTS)/3_place.odb flow/pfp_tile/place_timing.tcl constraints/pfp_tile/func.sdc
+	TILE_ODB=$< TILE_SDC=constraints/pfp_tile/func.sdc TILE_REPORT=$@.part \
+	  $(OPENROAD) -log $(TILE_LOGS)/3_func_timing.log flow/pfp_tile/place_timing.tcl
+	mv $@.part $@
+
+tile-check: $(TILE_RESULTS)/3_place.odb
+	TILE_ODB=$< TILE_CONFIG=$(TILE_CONFIG) \
+	  $(OPENROAD) -log $(TILE_LOGS)/3_check_floorplan.log flow/pfp_tile/check_floorplan.tcl
+
+# TOP
+-include flow/pfp_top/rules.mk
