@@ -34,8 +34,8 @@ not yet run" or "open", until the run that covers it has been made.
        whose replay reads the next layer's ``F_cur``, so shots 58 to 63 get
        wrong corrections.
      - high
-     - An eight-entry credit FIFO in the pulse merge, one entry more for each
-       stage that placement adds. Readout words are issued only against
+     - An eight-entry credit FIFO in the pulse merge (the output register and
+       seven entries), one entry more for each stage that placement adds. Readout words are issued only against
        credits, and the boundary waits only for the issue of word 31. Nothing
        is dropped or replayed.
      - Sustained run printing ``layer_cycles`` 32. Back-pressure run with
@@ -160,7 +160,9 @@ not yet run" or "open", until the run that covers it has been made.
        uncertainty and the input budget.
      - medium
      - The product arrays are mapped to LVT, and SLVT is used only on the
-       worst endpoints within the 28% limit.
+       worst endpoints within the 28% limit. Bits 124 to 127 of ``F_cur`` are
+       held as two flops whose XOR is read, so the trees load a flop directly
+       and the twirl XOR leaves the path.
      - Tile synthesis and placement at SS with scan, clock gates, OCV and
        uncertainty, the worst paths read and recorded.
      - open
@@ -228,7 +230,7 @@ not yet run" or "open", until the run that covers it has been made.
      - medium
      - The host holds a command stable until it is accepted. A look-ahead
        register decodes it, and ``cmd_ready`` comes from flops only. At most
-       one command is accepted every two cycles.
+       one command is accepted every three cycles.
      - Commands run holding each command until accepted and checking when it
        is taken. The sign-off port budget check in ``func``.
      - test written, not yet run

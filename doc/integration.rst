@@ -10,9 +10,6 @@ the south edge. These notes give what the chip team needs to place, connect
 and test it. Ports, formats and reset behaviour are given in the interface
 specification, and sizes and budgets in the specification.
 
-At the time of writing no level has been built to layout. The sizes below are
-planned ones.
-
 
 The tile as a hard macro
 ========================
@@ -39,22 +36,21 @@ The tile as a hard macro
   hold margin to cover the difference between the two.
 
 
-Clocks and resets
-=================
+Clocks, resets and host rules
+=============================
 
 - ``clk_core``, ``clk_rd`` and ``clk_reg`` are asynchronous to one another.
   The block assumes no phase or frequency relation between them beyond their
   periods.
-- Each reset pin is asserted asynchronously and released inside the block on
-  its clock. The clock of a domain must run while its reset is low, because
-  all registers are reset synchronously.
-- At power-up all three resets are asserted together and held for at least
-  their minimum lengths, and they may be released in any order. A reset of one
-  domain alone is allowed at any time.
 - The scan clocks are low in ``func``. The functional clocks are not used in
   the test modes, since the clock multiplexers select the scan clocks.
 - ``test_mode`` is a static control. It is changed only while the scan and
   functional clocks at the block are stopped.
+- The hosts of the three ports must keep the rules of the interface
+  specification. Two of them are easy to miss. The command host holds a
+  command unchanged until it is accepted, and the register host drops
+  ``reg_req`` while ``rst_reg_n`` is low. After a core reset the register
+  host also loads again every tableau row that was not acknowledged before it.
 
 
 Scan and test
@@ -62,10 +58,8 @@ Scan and test
 
 - Both test modes set ``test_mode`` to 1. ``scan_en`` is 1 in shift and 0 in
   capture.
-- The block has 39 chains, each from a ``scan_in`` bit to the ``scan_out`` bit
-  of the same number. Bits 0 to 31 are the tile chains (tile ``t``, chain
-  ``c`` is bit ``4t+c``) with about 865 flops each, and bits 32 to 38 the top
-  chains with about 840 flops each.
+- Each of the 39 chains runs from a ``scan_in`` bit to the ``scan_out`` bit of
+  the same number, in the order given in the interface specification.
 - Shift runs at 100 MHz. Pair ``p`` shifts on ``clk_scan<p>``, which rises 2.5p
   ns after ``clk_scan0``, and the top shifts on ``clk_scan0``. The stagger is
   part of the design and the tester must keep it.
@@ -120,15 +114,8 @@ and ``scan_out``.
 Open items
 ==========
 
-- ``SHOTS_PER_TILE`` is set to 7 or 8 after the tile's first synthesis. With
-  7, a batch holds 56 shots and a layer produces 28 correction words, while a
-  layer still takes 32 cycles. The waveform sequencer and the readout
-  processor can read S from the ID register.
-- The tile's size and the top's outline follow from that synthesis, and the
-  spine's width from the first top global route.
-- Stages that placement adds to the readout loop each add a FIFO entry and a
-  cycle of latency, within the specification's limit of 11 cycles.
+- The tile and outline sizes in the specification are derived from the tile's
+  first synthesis. They hold until the tile's placement confirms them, and
+  the spine's width is set from the first top global route.
 - The IR figures rest on estimated macro power and on typical-only SRAM
   views, so they are estimates until measured.
-- The register port has no fixed latency, and a host waits for the
-  acknowledge.

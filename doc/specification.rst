@@ -2,10 +2,6 @@
 Galaxite-PFP specification
 ==========================
 
-.. |shots| replace:: 8
-.. |tile_cells| replace:: 21,000
-.. |tile_cell_area| replace:: 2,850 um\ :sup:`2`
-
 Galaxite-PFP is the Pauli frame propagator for one 64-qubit group of the
 control processor, and the chip carries four of them. For each shot of a
 batch the block keeps a Pauli frame, multiplies it over GF(2) by the
@@ -51,32 +47,26 @@ arithmetic and Twirl generator.
 Levels and parameters
 =====================
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 12 48 15
-
-   * - Level
-     - Module
-     - Contents
-     - Planned cells
-   * - tile
-     - ``pfp_tile``
-     - ``SHOTS_PER_TILE`` shot lanes with their twirl generators, shared
-       control decode, group clock gates and the readout register
-     - |tile_cells|
-   * - top
-     - ``pfp_top``
-     - tableau store, head and tap registers, sequencer, pulse merge and
-       output FIFO, snapshot, register port, CSRs, reset and clock logic,
-       eight tiles
-     - about 12,000 own cells
+=====  ============  ========================  ==================================================
+Level  Module        Cells                     Contents
+=====  ============  ========================  ==================================================
+tile   ``pfp_tile``  20,519 (first synthesis)  ``SHOTS_PER_TILE`` shot lanes with their twirl
+                                               generators, shared control decode, group clock
+                                               gates and the readout register
+top    ``pfp_top``   about 12,000 (estimate)   tableau store, head and tap registers, sequencer,
+                                               pulse merge and output FIFO, snapshot, register
+                                               port, CSRs, reset and clock logic, eight tiles
+=====  ============  ========================  ==================================================
 
 ``SHOTS_PER_TILE`` (written S) is defined once in ``rtl/pfp_params.vh``, which
 both levels include. It is never overridden at an instance, because a hardened
 block is placed without parameter overrides. The batch holds 8S shots and a
 layer produces W = 4S correction words. A layer always takes 32 cycles, since
-it has 32 row groups whatever S is. Figures in this document are given for
-S = |shots|.
+it has 32 row groups whatever S is.
+
+S is set to 8. The first synthesis of ``pfp_tile`` at S = 8 gave 20,519 cells,
+within the requirements' estimate of about 21,000 per tile, and S = 7 would
+give about 18,000. Figures in this document are given for S = 8.
 
 The top's own count is larger than the 10,000 of the requirements because the
 output FIFO alone holds 2,048 flops (see `Flow control`_).
@@ -90,14 +80,15 @@ Tableau store
 
 Eight single-port SRAMs of 256 words by 128 bits (``fakeram_256x128``) hold
 sixteen layers of 128 rows. Row ``r`` of layer ``L`` is placed in bank
-``r mod 8`` at address ``16*L + r/8``. A layer is read as 32 row groups of four
-rows. Group ``g`` holds rows ``4g`` to ``4g+3``, which lie in banks 0 to 3 when
-``g`` is even and in banks 4 to 7 when ``g`` is odd, all at one address.
+``r mod 8`` at address ``16*L + r/8``, and SRAM bit ``i`` is row bit ``i``. A
+layer is read as 32 row groups of four rows. Group ``g`` holds rows ``4g`` to
+``4g+3``, which lie in banks 0 to 3 when ``g`` is even and in banks 4 to 7 when
+``g`` is odd, all at one address.
 
 Each bank is therefore idle on every other cycle of a layer. Register-port
-reads and row commits use those idle cycles, and loading a tableau does not
-stall the broadcast. Broadcast slot ``j`` (0 to 3) is a 2:1 multiplexer of banks
-``j`` and ``j+4``.
+reads and row commits are granted only in those idle cycles, and loading a
+tableau does not stall the broadcast. Broadcast slot ``j`` (0 to 3) is a 2:1
+multiplexer of banks ``j`` and ``j+4``.
 
 Row broadcast
 -------------
@@ -105,49 +96,70 @@ Row broadcast
 The four rows of a group (512 bits) are registered once at the head of the
 spine (head register) and once more in the spine beside each tile pair (tap
 register, 512 flops a pair). A tap drives both tiles of its pair, so that no
-row wire runs further than a tile's width past its last register.
+row wire runs further than a tile's width past its last register. Both row
+registers are clock-gated by the row valid bit, so the rows hold still between
+layers and the product arrays do not toggle.
 
 Control travels in its own registered pipeline beside the rows. ``boundary``
 and ``twirl_en`` reach the tile one cycle ahead of the rows they precede,
 because the boundary must update the current frame on the edge before those
-rows are used. ``row_valid``, ``row_group`` and the readout select arrive in
-the same cycle as their rows (the plan review, finding R2).
+rows are used. ``row_valid``, ``row_group`` and the readout select wait one
+cycle at the SRAM stage and arrive in the same cycle as their rows (the plan
+review, finding R2).
 
 Shot lane
 ---------
 
 Each lane holds one shot's current frame ``F_cur``, next frame ``F_next`` and
-twirl ``T`` (128 bits each) and a 32-bit twirl generator, 416 flops in all. In
+twirl ``T`` (128 bits each) and a 32-bit twirl generator. With the four extra
+flops of the frame tail (see `Layer boundary`_) a lane has 420 flops. In
 every cycle of a layer the lane forms the four products
 ``parity(row_j & F_cur)`` and writes them to bits ``4g`` to ``4g+3`` of
 ``F_next``.
+
+``F_next`` is not cleared at a batch start. A valid bit for each group, common
+to all lanes, makes the group read as zero until its rows are written in the
+batch, so that no clear gate follows the parity trees.
 
 The generator adds four bits a cycle to ``T`` in the same group order. Its
 refill starts on the edge that consumes ``T`` and stops when ``T`` is full, so
 ``T`` is full one cycle before every boundary (the plan review, finding R3).
 The twirl stream therefore depends on the seed and the shot only, never on
-command timing. ``F_next`` and ``T`` are written in four-bit groups through
-clock gates. The group enables are common to all lanes, and one gate for each
-group serves the whole tile.
+command timing.
 
-With eight lanes the tile holds 3,328 lane flops. With the 128-bit readout
-register and the control decode it has about 3,460 flops.
+``F_cur``, ``F_next`` and ``T`` are written in four-bit groups through clock
+gates. The group enables are common to all lanes, so one gate for each group
+serves the whole tile. That is 32 gates for each of the three registers and
+one for the tail, 97 in all, and each lane's generator has one more. The reset
+of ``F_cur`` goes through its gates as well.
+
+The first synthesis gave 3,527 flops and 105 clock gates for the tile. These
+are eight lanes of 420 flops, the 128-bit readout register and the shared
+control.
 
 Layer boundary
 --------------
 
 At a boundary the lane loads ``F_cur <= F_next ^ T``. In back-to-back layers
 the boundary falls on the edge that would write group 31, so bits 124 to 127
-are taken straight from the parity trees. The path from the tap register
-through the AND, seven XOR levels and the twirl XOR into ``F_cur`` is the
-tile's critical path, and it must close in one cycle.
+are taken straight from the parity trees. This path from the tap register
+through the AND and seven XOR levels into ``F_cur`` must close in one cycle.
+
+We hold bits 124 to 127 of ``F_cur`` in two sets of four flops and read their
+XOR (``tail_base ^ (tail_tree & tail_tree_used)``). At a back-to-back boundary
+the parity trees load ``tail_tree`` directly and ``tail_base`` takes the twirl.
+The boundary path is thus one AND and seven XOR levels, with neither the twirl
+XOR nor a gate after the trees. At any other boundary ``tail_base`` takes
+``F_next ^ T`` like the other groups and ``tail_tree`` is not used. The XOR on
+the read side sits in front of the next layer's products, which start from a
+flop and have the whole cycle.
 
 The time available inside the tile is the period less the setup uncertainty
-and the input budget, 888.8 - 27 - 150 = 711.8 ps. At SS the path needs about
-770 ps in RVT, so the product arrays are mapped to LVT, and SLVT is kept for
-the worst endpoints within the 28% limit on SLVT cells (the plan review,
-finding R12). The final boundary of a batch loads ``F_cur <= F_next`` with no
-twirl.
+and the input budget, 888.8 - 27 - 150 = 711.8 ps. At SS the path with the
+twirl XOR needs about 770 ps in RVT (the plan review, finding R12), so the
+product arrays are mapped to LVT, and SLVT is kept for the worst endpoints
+within the 28% limit on SLVT cells. The final boundary of a batch loads
+``F_cur <= F_next`` with no twirl.
 
 Readout and pulse merge
 -----------------------
@@ -155,9 +167,8 @@ Readout and pulse merge
 The corrections of a layer are the frames that enter it. ``F_cur`` holds them
 unchanged for the 32 cycles of the layer. Word ``w`` is read from lane
 ``w mod S`` of both tiles of pair ``w / S`` (integer division) in the same
-cycle. The left tile of
-a pair holds the even shots and the right tile the odd shots, so word ``w``
-carries shots ``2w`` and ``2w+1``.
+cycle. The left tile of a pair holds the even shots and the right tile the odd
+shots, so word ``w`` carries shots ``2w`` and ``2w+1``.
 
 Each tile registers its 128-bit output and drives zero when it is not
 selected. The top ORs the four tiles of each column and registers the 256 bits
@@ -168,60 +179,76 @@ offset of pi, in the waveform sequencer's pin order.
 Flow control
 ------------
 
-Correction words are never dropped. The pulse merge ends in an output FIFO,
-and the sequencer issues a readout word only against a free FIFO entry
-(credit). A word issued in cycle 1 reaches the FIFO head in cycle 7. The loop
-from issuing a word to reusing its credit is eight cycles: six stages to the
-FIFO, one cycle at the FIFO head and one cycle to return the credit. Eight
-credits therefore keep one word a cycle flowing with ``corr_ready`` high, and
-the FIFO has eight entries of 256 bits (2,048 flops). One entry is added for
-every stage that placement later adds to this loop.
+Correction words are never dropped. The sequencer issues a readout word only
+against a free FIFO entry (credit). A credit taken by a word issued at edge
+``t`` can be used again at edge ``t+8``:
 
-The next boundary waits only until word 31 of the current layer has been
-issued. The tile reads word 31 on the same edge as the boundary and still
-takes the old ``F_cur``. With ``corr_ready`` high a layer follows every 32
-cycles, and a stall of any length delays the next boundary instead of losing
-a word (the plan review, finding R1).
+- five edges to the gather register (SRAM stage, head, tap, tile output and
+  gather)
+- one edge into the output register
+- one edge for the pop with ``corr_ready`` high
+- one edge to update the credit count
+
+Eight credits therefore keep one word a cycle flowing. The FIFO is the output
+register and seven entries of 256 bits, 2,048 flops in all. In the RTL its
+depth is ``READ_DELAY + 3``, with ``READ_DELAY`` = 5 edges from issue to the
+gather register. A stage that placement adds to that path raises
+``READ_DELAY``, and the depth and the latency follow.
+
+The next boundary waits only until the last word of the current layer has been
+issued. The tile reads word 31 on the same edge as the boundary and still takes
+the old ``F_cur``. With ``corr_ready`` high a layer follows every 32 cycles,
+and a stall of any length delays the next boundary instead of losing a word
+(the plan review, finding R1).
 
 Frame snapshot
 --------------
 
 Two 64 by 64 two-clock register files (``fakeregfile_64x64``) hold the final
-x frames and z frames, one word per shot. A batch end writes them from the
-readout path at one shot per cycle on ``clk_core``, and the readout processor
-reads them on ``clk_rd``.
+x frames and z frames, one word per shot. A batch end reads each correction
+word twice through the readout path and writes one shot per cycle on
+``clk_core``, always with every mask bit set. The readout processor reads them
+on ``clk_rd``.
 
-A full flag is set by the core side after the last write and cleared by the
-reader's release. It is synchronized in each direction. A batch end waits
-until the previous snapshot has been released, so a snapshot is never
-overwritten while it is read. On the read side, ``snap_avail`` falls on the
-edge that takes the release and rises again only after the synchronized flag
-has been seen low and then high, so that a reader polling it cannot mix two
-batches (the second review, case 1).
+The core side sets a full flag one edge after the last write and clears it
+when it sees the reader's release level. The next copy waits until that level
+has returned to zero, so that a late release cannot clear the flag of the next
+snapshot. The read side clears its available flag on the edge that takes the
+release and sets it again only after the synchronized full flag has been seen
+low and then high, so that a reader polling ``snap_avail`` cannot mix two
+batches (the second review, case 1). The release level has no reset.
+
+Macro models
+------------
+
+The platform's simulation models of both macros OR written data into the old
+word, and the register file's model has the wrong ports. Simulation therefore
+uses the project's own models in ``sim/`` (the plan review, finding R13). In
+them a write replaces the word, a tableau read of the address being written
+returns the old word, and a read output holds while its enable is low. Each
+macro is instantiated in one wrapper only (``pfp_tableau_bank``,
+``pfp_snapshot_bank``).
 
 Sequencer
 ---------
 
 Commands arrive as 32-bit words on the ``cmd_`` port. The opcode selects a
 batch start, a layer or a batch end. The sequencer keeps a batch-open state
-and accepts a command only when the block can start it:
+and accepts a command only when the block can start it. Commands that are
+unknown or out of order are accepted at once, set an error flag and are
+dropped, so the command port cannot hang (the plan review, finding R6).
 
-- A layer is accepted at the last row group of the previous layer in a
-  sustained run, or once ``T`` is full after a batch start.
-- A batch start waits until the previous snapshot copy has finished.
-- A batch end waits until the last layer has issued its words and the
-  previous snapshot has been released.
-
-Unknown opcodes and legal ones out of order (a layer or a batch end with no
-batch open, a batch start inside a batch) are accepted at once, set an error
-flag and are dropped, so the command port cannot hang (the plan review,
-finding R6).
-
-``cmd_ready`` comes from flops only. The host holds a command stable until it
-is accepted, and the sequencer decodes it from a look-ahead register before it
-raises ``cmd_ready`` (the second review, case 5). A command is accepted two
-edges after it is first presented at the earliest, and at most one command is
-accepted every two cycles, which is far above the rate that layers need.
+The host holds a command stable until it is accepted. The sequencer registers
+it in a look-ahead register and decodes it there, and ``cmd_ready`` comes from
+a flop only (the second review, case 5). The decision is made two edges ahead
+of the boundary, so that a LAYER in a sustained run is accepted at the edge
+that issues the previous layer's row group 31 and its boundary is issued one
+edge later. The prediction counts the credits of the previous layer's last
+words, and this is the one place where ``corr_ready`` reaches the command
+logic, through the returned credit and into a flop. The look-ahead lowers the
+command rate, which stays far above what layers need. The rate and the
+acceptance rules are given in the interface specification, section Command
+port.
 
 Register port
 -------------
@@ -229,13 +256,20 @@ Register port
 The register port is a four-phase request and acknowledge port on
 ``clk_reg`` with a 14-bit word address and 32-bit data. Addresses below 0x2000
 reach the tableau, and addresses from 0x2000 reach the control and status
-registers. A request crosses to ``clk_core`` as held data qualified by a
-synchronized request level, and the acknowledge returns the same way.
+registers.
 
-A tableau row is written as four 32-bit words. Words 0 to 2 are staged, each
-with its own valid bit, and word 3 commits the whole 128-bit row in the next
-idle cycle of its bank. A row whose staged words are incomplete is not
-written, and an error flag is set instead (the second review, case 4).
+The register side holds the request fields and raises a request level, which
+crosses to ``clk_core`` through two flops. The core copies the held fields
+into its own flops when it takes the request and returns an acknowledge level
+the same way. A new request starts only when the returned acknowledge is low.
+The core also synchronizes the register domain's reset, so that it takes
+nothing while the register side is in reset.
+
+A tableau row is written as four 32-bit words, staged and committed as the
+interface specification describes (section Tableau address map). A row whose
+staged words are incomplete is not written, and an error flag is set instead
+(the second review, case 4). A tableau access takes about four core cycles,
+including the wait for the bank's idle cycle.
 
 
 Latency and throughput
@@ -243,91 +277,76 @@ Latency and throughput
 
 The table counts core edges from the edge that accepts a layer command.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 70
-
-   * - Edge
-     - Event
-   * - 0
-     - command accepted and registered
-   * - 1
-     - sequencer issues the boundary, the group 0 address and readout word 0
-   * - 2
-     - SRAM read, control at the head stage
-   * - 3
-     - head register holds the rows of group 0, ``boundary`` at the tap
-   * - 4
-     - tile applies the boundary, tap holds the rows, group index 0 and
-       readout word 0
-   * - 5
-     - tile output register holds word 0, group 0 of ``F_next`` written
-   * - 6
-     - gather register at the spine head holds word 0
-   * - 7
-     - word 0 at the FIFO head with ``corr_valid`` high
+====  =========================================================================
+Edge  Event
+====  =========================================================================
+0     command taken from the look-ahead register
+1     issue of the boundary, ``twirl_en``, the group 0 address and readout word
+      0, and a credit taken
+2     SRAM read, ``boundary`` in the head register
+3     head register holds the rows of group 0 with ``row_valid``, ``row_group``
+      and the readout select, ``boundary`` at the tap
+4     tile applies the boundary, tap holds the rows of group 0 and the readout
+      select
+5     tile writes group 0 of ``F_next``, ``rdo_data`` holds word 0
+6     gather register (column OR) holds word 0
+7     output register holds word 0, ``corr_valid`` high
+====  =========================================================================
 
 Word 0 of a layer is therefore presented seven edges after acceptance, which
 leaves four edges of the specification's limit of 11 for stages that
-placement may add. Throughput is one layer per 32 core cycles, which is 28.4
-ns a layer at 1.125 GHz. The testbench measures both figures in its sustained
-run and fails when either misses (the interface specification, section
-Measured figures).
+placement may add. Counted from the edge at which an idle block first samples
+the command, word 0 follows after nine edges. Throughput
+is one layer per 32 core cycles, which is 28.4 ns a layer at 1.125 GHz. The
+testbench measures both figures in its sustained run and fails when either
+misses (the interface specification, section Measured figures).
 
 
 Floorplan
 =========
 
-Planned values
---------------
+Measured values
+---------------
 
-The tile's size follows from its cell count, which the first synthesis
-measures. Until then the sizes below rest on the plan's estimates, and this
-table is the single place where they are entered. Every tile and outline
-figure in this section is derived from it and must be recomputed when the
-measured values replace it.
+The tile's size follows from its first synthesis, and every tile and outline
+figure in this section is derived from the values below.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 40
-
-   * - Quantity
-     - Planned value
-     - Replaced by
-   * - ``SHOTS_PER_TILE``
-     - |shots|
-     - first synthesis (7 or 8)
-   * - Tile cells
-     - |tile_cells|
-     - first synthesis, scan flops and clock gates included
-   * - Tile cell area
-     - |tile_cell_area|
-     - first synthesis
+==================  ==================  ======================================
+Quantity            Value               Source
+==================  ==================  ======================================
+``SHOTS_PER_TILE``  8                   first synthesis of ``pfp_tile``
+Tile cells          20,519              first synthesis of ``pfp_tile``, clock
+                                        gates included, before scan
+Tile cell area      2,815 um\ :sup:`2`  first synthesis of ``pfp_tile``
+==================  ==================  ======================================
 
 Tile
 ----
 
 The tile is placed at 54% utilization because its routing, not its cells,
-limits it. Its core area is 2,850 / 0.54 = 5,280 um\ :sup:`2`. At an aspect
-ratio of 2.5:1 (tall) the width is the square root of 5,280 / 2.5, which is
-46 um, and the height is 2.5 times that, 115 um.
+limits it. Scan insertion replaces each of the 3,527 flops by a larger scan
+flop, which adds 257 um\ :sup:`2`, and we allow 2% more for tap cells, port
+buffers and repair. The core area is thus (2,815 + 257) x 1.02 / 0.54 = 5,803
+um\ :sup:`2`. With the aspect ratio of 2.5:1 (tall) held for the die and a
+core margin of 1.08 um, the core is 47.5 um wide and 122.0 um tall, and the
+die 49.7 by 124.2 um.
 
 The tile has 699 signal ports, and all of them sit on the east edge, which
-faces the spine. Along 115 um that is 0.165 um a pin, or about 3.4 tracks of
+faces the spine. Along 122 um that is 0.175 um a pin, or about 3.6 tracks of
 M4 (48 nm pitch) a pin. The pins use the horizontal layers M4 and M6. The pins
 of frame bit ``b`` (the four row slots and the readout bit) are placed
 together, so that each frame bit forms one horizontal band through all lanes.
 
-Inside, the eight lanes are vertical strips of about 5.75 um, and each frame
-bit is a horizontal band of 115 / 128 = 0.9 um, a little over three cell rows.
-A row bit enters at its band and crosses the lanes, and the parity trees run
-vertically inside a lane. Signals use M1 to M6, and the tile's power grid ends
-on M6.
+Inside, the eight lanes are vertical strips of about 5.9 um, and each frame
+bit is a horizontal band of 122 / 128 = 0.95 um, about three and a half cell
+rows. A row bit enters at its band and crosses the lanes, and the parity trees
+run vertically inside a lane. Signals use M1 to M6, and the tile's power grid
+ends on M6.
 
 Top outline
 -----------
 
-The top is about 140 um wide and 720 um tall. From north to south it holds:
+The top is about 148 um wide and 731 um tall. From north to south it holds:
 
 - a north band with the command, correction and snapshot pins, the pulse
   merge, the sequencer and the two snapshot macros
@@ -337,31 +356,27 @@ The top is about 140 um wide and 720 um tall. From north to south it holds:
 
 The register port sits on the west edge beside the head.
 
-The width is set by the tile columns. Two tiles of 46 um and a spine of 42 um
-make 134 um, and 3 um on each outer side gives 140 um. At the head, four banks
-of 16.72 um across and the 42 um spine leave 31 um, which gives two channels
-of about 15.5 um. Bank pair ``j`` holds bank ``j`` (mirrored, pins east) and
-bank ``j+4`` (pins west), and the channel between them holds slot ``j``'s
+The width is set by the tile columns, since a tile (49.7 um) is wider than two
+banks of 16.72 um and a 10 um channel. Two tiles, a spine of 42 um and 3 um on
+each outer side make 147.4 um, which is rounded up to 147.7 um, a whole
+number of 0.432 um (placement sites and M5 tracks). The spine takes the
+rounding and is 42.4 um. At the head each column holds two banks, which leave
+a channel of 16.2 um between them. Bank pair ``j`` holds bank ``j`` (mirrored,
+pins east) and bank ``j+4`` (pins west), and the channel holds slot ``j``'s
 multiplexer, head register and the SRAM hold buffers.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 15
-
-   * - Height budget
-     - um
-   * - north band
-     - 40
-   * - two rows of banks, 84 um each
-     - 168
-   * - four tiles, 115 um each
-     - 460
-   * - three gaps between tiles, 10 um at most
-     - 30
-   * - gap between the bank rows, clearance under the head and south margin
-     - 22
-   * - total
-     - 720
+===========================================================  =====
+Height budget                                                um
+===========================================================  =====
+north band                                                   40
+two rows of banks, 84 um each                                168
+gap between the bank rows and gap under the head, 4 um each  8
+four tiles, 124.2 um each                                    496.8
+three gaps between tiles, 4 um each                          12
+south band                                                   6
+rounding to whole cell rows                                  0.4
+total                                                        731.2
+===========================================================  =====
 
 The left tile column is placed unmirrored (R0) and the right column mirrored
 about the vertical axis (MY), so both face the spine with the same pin order
@@ -374,31 +389,23 @@ The spine between the tile columns is the block's trunk. It is not a channel,
 so the 10 um limit on channels does not apply to it. It carries these vertical
 signals:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 15
-
-   * - Signals
-     - Count
-   * - rows of the broadcast
-     - 512
-   * - readout, one 128-bit OR chain for each column
-     - 256
-   * - tile scan chains, in and out
-     - 64
-   * - tile seed
-     - 32
-   * - tile control and reset
-     - 15
-   * - total
-     - 879
+=============================================  =====
+Signals                                        Count
+=============================================  =====
+rows of the broadcast                          512
+readout, one 128-bit OR chain for each column  256
+tile scan chains, in and out                   64
+tile seed                                      32
+tile control and reset                         15
+total                                          879
+=============================================  =====
 
 The trunk runs on M5 (48 nm pitch) and M7 (64 nm pitch). A 30 um wide strip
 has 625 + 469 = 1,094 tracks, of which about 690 remain after the power straps
 and the router's derating, which is 23 usable tracks per um. The trunk thus
-needs 879 / 23 = 38 um. We plan 42 um, which gives about 966 usable tracks
-and leaves about 9% spare. The first top global route with the tile
-abstracts measures the spine's overflow, and the width is set from that.
+needs 879 / 23 = 38 um. The spine of 42.4 um gives about 975 usable tracks and
+leaves about 11% spare. The first top global route with the tile abstracts
+measures the spine's overflow, and the width is set from that.
 
 A 10 um spine would give about 360 tracks before derating. The trunk cannot
 move over the tiles instead, because a wire on M7 above a tile has no
@@ -408,72 +415,45 @@ power only.
 Channels and pins
 -----------------
 
-The gaps between neighbouring tiles of a column are 10 um at most. No signal
-crosses them, since all tile pins face the spine. Their width is set by
-the placement halo and the power straps.
+The gaps between neighbouring tiles of a column are 4 um, within the
+specification's limit of 10 um. No signal crosses them, since all tile pins
+face the spine. Their width is set by the placement halo and the power straps.
 
 The north edge carries 434 pins (the ``cmd_``, ``corr_`` and ``snap_``
 interfaces and their clocks and resets) in the waveform sequencer's pin order,
-because the sequencer abuts there. Along 140 um that is about 0.32 um a pin on
-M5 and M7. The west edge carries the 83 register-port pins with ``clk_reg`` and
-``rst_reg_n``, and the south edge the 84 test pins. The pin orders are given in
-the integration notes, section Pin orders. Top signals use up to M7, and M8
-and M9 carry power only.
+because the sequencer abuts there. Along 147.7 um that is about 0.34 um a pin
+on M5 and M7. The west edge carries the 83 register-port pins with ``clk_reg``
+and ``rst_reg_n``, and the south edge the 84 test pins. The pin orders are
+given in the integration notes, section Pin orders. Top signals use up to M7,
+and M8 and M9 carry power only.
 
 
 Clocks and modes
 ================
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 14 14 46
-
-   * - Clock
-     - Period
-     - Setup uncertainty
-     - Use
-   * - ``clk_core``
-     - 888.8 ps
-     - 27 ps
-     - datapath, sequencer, CSRs and the core side of both crossings
-   * - ``clk_rd``
-     - 2.0 ns
-     - 60 ps
-     - snapshot read port
-   * - ``clk_reg``
-     - 4.0 ns
-     - 120 ps
-     - register port
-   * - ``clk_scan0`` to ``clk_scan3``
-     - 10 ns
-     - 300 ps
-     - shift and capture only
+=====================  ========  ===========  ==========================================
+Clock                  Period    Setup        Use
+                                 uncertainty
+=====================  ========  ===========  ==========================================
+``clk_core``           888.8 ps  27 ps        datapath, sequencer, CSRs and the core side
+                                              of both crossings
+``clk_rd``             2.0 ns    60 ps        snapshot read port
+``clk_reg``            4.0 ns    120 ps       register port
+``clk_scan<p>``        10 ns     300 ps       shift and capture only, ``p`` from 0 to 3
+=====================  ========  ===========  ==========================================
 
 The three functional clocks are asynchronous to one another. Hold uncertainty
 is 8 ps for all clocks, and timing uses 5% derates early and late on cells
 and nets. Setup and hold are met at SS (0.63 V, 100 C) and hold at FF, in
 all modes.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 15 15 15 40
-
-   * - Mode
-     - ``test_mode``
-     - ``scan_en``
-     - Clocks
-   * - ``func``
-     - 0
-     - 0
-     - ``clk_core``, ``clk_rd``, ``clk_reg``
-   * - ``shift``
-     - 1
-     - 1
-     - ``clk_scan<p>`` rising at 2.5p ns
-   * - ``capture``
-     - 1
-     - 0
-     - one scan clock per pattern
+===========  =============  ===========  =====================================
+Mode         ``test_mode``  ``scan_en``  Clocks
+===========  =============  ===========  =====================================
+``func``     0              0            ``clk_core``, ``clk_rd``, ``clk_reg``
+``shift``    1              1            ``clk_scan<p>`` rising at 2.5p ns
+``capture``  1              0            one scan clock per pattern
+===========  =============  ===========  =====================================
 
 Each tile pair and each top clock domain has a test clock multiplexer
 (``pfp_clock_mux``). In ``func`` the pairs and the top's core logic take
@@ -490,10 +470,18 @@ gets its hold delay once ahead of the fan-out to the banks instead of at each
 macro pin (the plan review, finding R10). The top's clock tree is balanced
 against the tiles' internal insertion delay.
 
-Clock crossings are limited to the register port (held data, synchronized
-request and acknowledge), the snapshot's full and release flags, and the three
-reset inputs. The snapshot macros themselves carry the frame data from
-``clk_core`` to ``clk_rd``.
+Clock crossings are limited to these:
+
+- the register port's request and acknowledge levels, with the held request
+  fields
+- the register domain's asynchronous reset, synchronized into ``clk_core``
+- the snapshot's full and release flags
+- the three reset inputs
+
+Every level crosses through two plain flops (``pfp_sync``) that have no reset,
+so each side keeps seeing the other side's state through a reset of its own.
+The snapshot macros themselves carry the frame data from ``clk_core`` to
+``clk_rd``.
 
 
 Resets
@@ -501,30 +489,36 @@ Resets
 
 Each functional domain has its own active-low reset pin (``rst_core_n``,
 ``rst_rd_n``, ``rst_reg_n``). No scan flop has an asynchronous reset, and all
-logic takes a synchronous reset from its domain's reset synchronizer:
+logic takes a synchronous reset from its domain's reset synchronizer
+(``pfp_reset_sync``):
 
-- Two non-scan ``DFFASRHQNx1`` flops give ``rst_async_n``, which is asserted
-  as soon as the pin falls and released two edges after the pin rises. In
-  ``test_mode`` it is bypassed to the pin.
+- Two non-scan ``DFFASRHQNx1`` flops give ``rst_async_n``. The cell has only a
+  QN output, so the pin resets the first flop and sets the second. The output
+  is asserted as soon as the pin falls and released two edges after the pin
+  rises. In ``test_mode`` a multiplexer passes the pin straight through.
 - Two plain flops after it give ``rst_sync_n``, which asserts and releases on
   clock edges. Every synchronous reset of the domain uses ``rst_sync_n``, so an
   assertion close to a clock edge cannot reset part of a captured address or
   command (the second review, case 2).
-- ``rst_async_n`` only gates the handshake outputs at the pins and the
-  internal accept strobes of the ports. No port accepts a transfer from the
-  first edge at which its reset pin is low (the plan review, finding R7).
+- ``rst_async_n`` only gates the handshake outputs at the pins and the accept
+  strobes of the ports (command acceptance, correction pop, register request
+  and acknowledge, snapshot read and release). No port completes a transfer
+  from the first edge at which its reset pin is low (the plan review, finding
+  R7). The core sides of the register port and of the snapshot act on the
+  timed reset only.
 
-The tiles take ``rst_n`` from the top's timed core reset, registered once more
-at the tap. What each reset clears and keeps, what the ports do during and
-after it, and each reset's minimum length with its derivation are given in the
-interface specification, section Resets.
+The tiles take ``rst_n`` from a flop in each tap, one edge after the rest of
+the top, so the reset net never crosses the spine unregistered. What each
+reset clears and keeps, what the ports do during and after it, and each
+reset's minimum length with its derivation are given in the interface
+specification, section Resets.
 
 
 Scan and test
 =============
 
 Both levels use full scan with ``SDFH`` flops, and the clock gates take
-``scan_en`` on their test enable. The tile has four chains of about 865 flops,
+``scan_en`` on their test enable. The tile has four chains of about 882 flops,
 and the top has seven chains of about 840 flops, about 5,900 flops with the
 FIFO. All 39 chains end at top ports (the interface specification, section
 Top ports, gives the numbering). Tile chains go straight to top ports, so no
@@ -532,9 +526,9 @@ chain crosses a phase and no lockup latch is needed. A chain that is later
 stitched across phases gets a ``DLLx1`` lockup latch.
 
 Shift runs at 100 MHz in four phases, with ``clk_scan<p>`` rising at 2.5p ns.
-The first phase moves the top and pair 0, about 5,900 + 2 x 3,460 = 12,820
-flops, and each other phase moves one pair, about 6,920 flops. Each phase
-boundary is a hold check. The shift constraints time each boundary, and the
+The first phase moves the top and pair 0, about 5,900 + 2 x 3,527 = 12,950
+flops, and each other phase moves one pair, 7,054 flops. Each phase boundary
+is a hold check. The shift constraints time each boundary, and the
 shift simulation runs with the real stagger.
 
 In capture, each pattern pulses one scan clock and holds the other three low.
@@ -552,11 +546,11 @@ The tile's grid has M1 and M2 rails, M5 straps, and M6 straps that are also its
 power pins. The top drops M7 straps onto the tiles' M6 straps, and M8 and M9
 carry the current from the bumps. Bumps sit on a 50 um grid over the whole
 block with VDD and VSS alternating. Each rail thus has one bump per 5,000
-um\ :sup:`2`, or about 20 bumps per rail over the top's 100,800 um\ :sup:`2`.
+um\ :sup:`2`, or about 22 bumps per rail over the top's 108,000 um\ :sup:`2`.
 Each bump is modeled as source points on its rail's M9 straps under its pad,
 whose size the power grid script states and which is at most half the pitch.
-Because M8 and M9 carry no signals, their straps are as wide as the cut rules allow
-over the head and the tiles.
+Because M8 and M9 carry no signals, their straps are as wide as the cut rules
+allow over the head and the tiles.
 
 The specification's limit is 3% static drop per rail at 1.25 times the higher
 of two loads, and the drops of the two levels add. The loads are the
@@ -565,29 +559,21 @@ random patterns at 100 MHz. Sign-off measures each level at 1.0 times the
 functional workload. The sum of the two measured drops must therefore stay
 under 3 / 1.25 = 2.4%, and we share it out as follows:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 25 25
-
-   * - Level
-     - Measured limit
-     - At 1.25 times
-   * - tile
-     - 0.4%
-     - 0.5%
-   * - top
-     - 2.0%
-     - 2.5%
-   * - sum
-     - 2.4%
-     - 3.0%
+=====  ==============  =============
+Level  Measured limit  At 1.25 times
+=====  ==============  =============
+tile   0.4%            0.5%
+top    2.0%            2.5%
+sum    2.4%            3.0%
+=====  ==============  =============
 
 The tile's share is small because its current only crosses from its M6 pins
 down to M1 over straps about 10 um apart. The top's current spreads from
-sparse bumps down through M9, M8 and M7 (the plan review, finding R8). A first estimate on the placed top sizes the M7 to M9 straps
-before routing, and the split is revisited only with measured figures. The
-shift load is estimated from the shift simulation's activity by our own
-script and held to the same split.
+sparse bumps down through M9, M8 and M7 (the plan review, finding R8). A
+first estimate on the placed top sizes the M7 to M9 straps before routing, and
+the split is revisited only with measured figures. The shift load is estimated
+from the shift simulation's activity by our own script and held to the same
+split.
 
 Each tableau macro counts 3.5 mW and each snapshot macro 0.8 mW. Figures that
 rest on these values, or on the typical-only SRAM views, are estimates and are
@@ -603,41 +589,28 @@ the RTL's author. It keeps its own scoreboard and checks each correction word
 and each snapshot. Its runs stay short, about 10 seconds together, because
 the mutant check repeats them many times.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 52 20
-
-   * - Testbench run
-     - Checks
-     - Review items
-   * - sustained workload
-     - back-to-back random layers with ``corr_ready`` high, the two measured
-       figures, activity for the power analysis
-     - R1, R5
-   * - back-pressure
-     - ``corr_ready`` low for 1 to 10 cycles from every cycle of a layer,
-       word 0 of a second and every word of a third back-to-back layer
-     - R1, R2, R3
-   * - register port
-     - tableau load, read back and reload, every CSR, a row write against a
-       running layer, ``ROW_INCOMPLETE``
-     - R13, C4
-   * - snapshots
-     - two batches with snapshots, a reader polling ``snap_avail`` after a
-       release
-     - R13, C1
-   * - commands
-     - unknown and out-of-order commands, a layer in every cycle of a
-       snapshot copy, commands held until accepted
-     - R6, C5
-   * - resets
-     - each reset alone in live traffic and at its minimum length, all
-       together, from a random start state and in every cycle of a transfer
-       between clocks, an access in the first cycle after each reset
-     - R7, C2, C4
-   * - model cross-check
-     - the reference model's vector files, every word and snapshot compared
-     - all data paths
+==================  ==============  ======================================================
+Testbench run       Review items    Checks
+==================  ==============  ======================================================
+sustained workload  R1, R5          back-to-back random layers with ``corr_ready`` high,
+                                    the two measured figures, activity for the power
+                                    analysis
+back-pressure       R1, R2, R3      ``corr_ready`` low for 1 to 10 cycles from every cycle
+                                    of a layer, word 0 of a second and every word of a
+                                    third back-to-back layer
+register port       R13, C4         tableau load, read back and reload, every CSR, a row
+                                    write against a running layer, ``ROW_INCOMPLETE``
+snapshots           R13, C1         two batches with snapshots, a reader polling
+                                    ``snap_avail`` after a release
+commands            R6, C5          unknown and out-of-order commands, a layer in every
+                                    cycle of a snapshot copy, commands held until accepted
+resets              R7, C2, C4      each reset alone in live traffic and at its minimum
+                                    length, all together, from a random start state and in
+                                    every cycle of a transfer between clocks, an access in
+                                    the first cycle after each reset
+model cross-check   all data paths  the reference model's vector files, every word and
+                                    snapshot compared
+==================  ==============  ======================================================
 
 R numbers are the findings of the plan review and C numbers the cases of the
 second review. The design review lists both with their fixes.

@@ -30,7 +30,6 @@ module pfp_reg_port (
     reg [31:0] read_data;
     reg        busy;
     reg        orphaned;
-    reg        aborted;
     reg        ack_level;
     reg [31:0] core_read_data;
     wire       port_idle;
@@ -120,19 +119,19 @@ module pfp_reg_port (
     );
 
     assign live = req_seen & reg_alive;
-    assign accept = live & !busy & !aborted & !ack_level & rst_core_sync_n;
+    assign accept = live & !busy & !ack_level & rst_core_sync_n;
     assign finish = busy & core_done;
 
     // A core reset keeps a served request answered, so a request still high
-    // after the reset is never issued twice, and an access cut by the reset is
-    // answered with zero data. A request dropped by a register reset finishes
-    // without an answer.
+    // after the reset is never issued twice. An access cut by the reset is
+    // issued again once the reset ends, so every acknowledged access has taken
+    // effect after the last core reset. A request dropped by a register reset
+    // finishes without an answer.
     always @(posedge clk_core) begin
         if (!rst_core_sync_n) begin
             core_req <= 1'b0;
             busy <= 1'b0;
             orphaned <= 1'b0;
-            aborted <= (aborted | busy & !core_done & !orphaned) & live;
             ack_level <= live & (ack_level | finish & !orphaned);
         end else begin
             core_req <= accept;
@@ -149,8 +148,7 @@ module pfp_reg_port (
                 orphaned <= 1'b1;
             end
 
-            aborted <= 1'b0;
-            ack_level <= live & (ack_level | aborted | finish & !orphaned);
+            ack_level <= live & (ack_level | finish & !orphaned);
         end
     end
 
@@ -167,8 +165,6 @@ module pfp_reg_port (
     always @(posedge clk_core) begin
         if (finish) begin
             core_read_data <= core_rdata;
-        end else if (rst_core_sync_n & aborted) begin
-            core_read_data <= 32'd0;
         end
     end
 

@@ -18,11 +18,22 @@ sdc = ["constraints/pfp_tile/shift.sdc"]
 name = "capture"
 sdc = ["constraints/pfp_tile/capture.sdc"]
 
+# Scan ports in the test modes take 40% of the 10 ns scan period outside
+[[timing.port]]
+name = "scan_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# Tile inputs come straight from top flops and rdo_data leaves a tile flop
 [[timing.port]]
 name = "*"
-modes = ["func"]
 input_ns = [0.0, 0.15]
 output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
 
 [[inserted]]
 hold = { scan_en = 0 }
