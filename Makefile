@@ -6,6 +6,23 @@ OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 .PHONY: all
 all: tile-place
 
+# STAMPS
+# A fresh checkout gives every committed file a new date while build/ keeps
+# its results. Each stage therefore depends on a stamp holding the md5 sums of
+# its inputs and its settings, and the stamp is rewritten only when they
+# change. The stamp lines run under make -n too, so that a dry run lists the
+# stages that would really run.
+STAMPS := build/stamps
+
+define stamp
+$(STAMPS)/$(1).md5: $(2) FORCE
+	+@mkdir -p $(STAMPS) && { md5sum $(2) $(if $(3),&& echo '$(3)'); } > $$@.new
+	+@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+.PHONY: FORCE
+FORCE:
+
 # TILE
 TILE_CONFIG := $(CURDIR)/flow/pfp_tile/config.mk
 TILE_RESULTS := $(WORK_HOME)/results/asap7/pfp_tile/base
@@ -41,17 +58,22 @@ tile-synth: $(TILE_RESULTS)/1_synth.odb
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 tile-place: $(TILE_RESULTS)/3_place.odb $(TILE_REPORTS)/3_func_timing.rpt
 
-$(TILE_RESULTS)/1_synth.odb: $(TILE_RTL) $(TILE_CONFIG) constraints/pfp_tile/flow.sdc
+$(eval $(call stamp,tile_synth,$(TILE_RTL) flow/pfp_tile/config.mk constraints/pfp_tile/flow.sdc,$(TILE_SYNTH_DONT_USE)))
+$(eval $(call stamp,tile_floorplan,$(STAMPS)/tile_synth.md5 $(TILE_FLOORPLAN_SCRIPTS),$(TILE_DONT_USE)))
+$(eval $(call stamp,tile_place,$(STAMPS)/tile_floorplan.md5 $(TILE_PLACE_SCRIPTS),$(TILE_DONT_USE)))
+$(eval $(call stamp,tile_place_timing,$(STAMPS)/tile_place.md5 flow/pfp_tile/place_timing.tcl constraints/pfp_tile/func.sdc))
+
+$(TILE_RESULTS)/1_synth.odb: $(STAMPS)/tile_synth.md5
 	$(TILE_ORFS) clean_synth
 	$(TILE_ORFS) 'DONT_USE_CELLS=$(TILE_SYNTH_DONT_USE)' synth
 
-$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(TILE_FLOORPLAN_SCRIPTS)
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(STAMPS)/tile_floorplan.md5
 	$(TILE_ORFS) 'DONT_USE_CELLS=$(TILE_DONT_USE)' do-floorplan
 
-$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_PLACE_SCRIPTS)
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(STAMPS)/tile_place.md5
 	$(TILE_ORFS) 'DONT_USE_CELLS=$(TILE_DONT_USE)' do-place
 
-$(TILE_REPORTS)/3_func_timing.rpt: $(TILE_RESULTS)/3_place.odb flow/pfp_tile/place_timing.tcl constraints/pfp_tile/func.sdc
+$(TILE_REPORTS)/3_func_timing.rpt: $(TILE_RESULTS)/3_place.odb $(STAMPS)/tile_place_timing.md5
 	TILE_ODB=$< TILE_SDC=constraints/pfp_tile/func.sdc TILE_REPORT=$@.part \
 	  $(OPENROAD) -log $(TILE_LOGS)/3_func_timing.log flow/pfp_tile/place_timing.tcl
 	mv $@.part $@
@@ -59,6 +81,25 @@ $(TILE_REPORTS)/3_func_timing.rpt: $(TILE_RESULTS)/3_place.odb flow/pfp_tile/pla
 tile-check: $(TILE_RESULTS)/3_place.odb
 	TILE_ODB=$< TILE_CONFIG=$(TILE_CONFIG) \
 	  $(OPENROAD) -log $(TILE_LOGS)/3_check_floorplan.log flow/pfp_tile/check_floorplan.tcl
+
+# PICTURES
+# OpenROAD leaves out cells smaller than a pixel, so the small picture for the
+# README is scaled down from the large one with ImageMagick. Its dates are
+# stripped, so that a rebuild gives the same file.
+PICTURES := runs/pictures
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui
+
+.PHONY: tile-picture
+tile-picture: $(PICTURES)/pfp_tile_placed.png $(PICTURES)/pfp_tile_placed_small.png
+
+$(eval $(call stamp,tile_picture,flow/common/picture.tcl))
+
+$(PICTURES)/pfp_tile_placed.png: $(TILE_RESULTS)/3_place.odb $(STAMPS)/tile_picture.md5
+	mkdir -p $(PICTURES)
+	PICTURE_DATABASE=$< PICTURE_IMAGE=$@ PICTURE_PIXELS=1200 $(PICTURE_RUN) flow/common/picture.tcl
+
+$(PICTURES)/%_small.png: $(PICTURES)/%.png
+	magick $< -strip -resize 300x300 $@
 
 # TOP
 -include flow/pfp_top/rules.mk
