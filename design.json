@@ -63,6 +63,7 @@
       "tb/pfp_top_tb.sv"
     ],
     "inc": [
+      "rtl",
       "tb"
     ],
     "data": [
@@ -70,7 +71,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=sustained"
+      "+test=workload",
+      "+test=stalls",
+      "+test=registers",
+      "+test=snapshots",
+      "+test=commands",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=model +case=s8_clifford"
+    ],
+    "defines": [
+      "PFP_ASSERT"
     ]
   },
   "spec": "doc/specification.rst",

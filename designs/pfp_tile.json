@@ -54,7 +54,17 @@
     "seconds": 40,
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=sustained"
+      "+test=workload",
+      "+test=stalls",
+      "+test=registers",
+      "+test=snapshots",
+      "+test=commands",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=model +case=s8_clifford"
+    ],
+    "defines": [
+      "PFP_ASSERT"
     ]
   },
   "spec": "doc/specification.rst",
