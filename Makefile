@@ -103,3 +103,39 @@ $(PICTURES)/%_small.png: $(PICTURES)/%.png
 
 # TOP
 -include flow/pfp_top/rules.mk
+
+# CI
+# The test command of the README. Function checks, the four-state check and
+# the model run beside the tile flow; each signoff run has its own folder.
+CI_OUT := build/ci
+CI_SIGNOFF := lock,design,bench,mutants
+
+.PHONY: ci ci-model ci-xcheck ci-flow ci-function-pfp_tile ci-function-pfp_top
+ci:
+	$(MAKE) --no-print-directory --output-sync=target -j 4 \
+	  ci-model ci-xcheck ci-function-pfp_tile ci-function-pfp_top ci-flow
+	@echo "CI PASS"
+
+ci-model:
+	python3 -m pytest -q model
+	python3 model/make_cases.py --check
+	python3 model/twirl_stats.py
+
+ci-xcheck:
+	XCHECK_WORK=$(CURDIR)/$(CI_OUT)/xcheck tests/xcheck/run.sh
+
+ci-function-%:
+	signoff run signoff/$*.toml --only $(CI_SIGNOFF) --out $(CI_OUT)/signoff/$*
+
+# Unmatched SDC names show as STA warnings in the log, which fail the rule.
+# Shift mode is left to the early sign-off run: with scan_en held at 1 the
+# timer passes no clock through the clock gates, and signoff times them.
+$(CI_OUT)/constraints_%.log: $(TILE_RESULTS)/3_place.odb constraints/pfp_tile/%.sdc flow/common/check_constraints.tcl
+	mkdir -p $(CI_OUT)
+	CHECK_ODB=$< CHECK_SDC=constraints/pfp_tile/$*.sdc FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -log $@.part flow/common/check_constraints.tcl
+	! grep -E 'STA-[0-9]+.*(not found|no valid objects)' $@.part
+	mv $@.part $@
+
+ci-flow: tile-place tile-check $(CI_OUT)/constraints_func.log $(CI_OUT)/constraints_capture.log
+	signoff run signoff/pfp_tile.toml --early $(TILE_RESULTS)/3_place.odb --out $(CI_OUT)/early/pfp_tile
