@@ -1,4 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 WORK_HOME := $(CURDIR)/build/orfs
 NUM_CORES := 8
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
