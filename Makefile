@@ -125,8 +125,11 @@ ci-model:
 ci-xcheck:
 	XCHECK_WORK=$(CURDIR)/$(CI_OUT)/xcheck tests/xcheck/run.sh
 
-ci-function-%:
-	signoff run signoff/$*.toml --only $(CI_SIGNOFF) --out $(CI_OUT)/signoff/$*
+ci-function-pfp_tile:
+	signoff run signoff/pfp_tile.toml --only $(CI_SIGNOFF) --out $(CI_OUT)/signoff/pfp_tile
+
+ci-function-pfp_top:
+	signoff run signoff/pfp_top.toml --only $(CI_SIGNOFF) --out $(CI_OUT)/signoff/pfp_top
 
 # Unmatched SDC names show as STA warnings in the log, which fail the rule.
 # Shift mode is left to the early sign-off run: with scan_en held at 1 the
