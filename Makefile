@@ -153,3 +153,12 @@ ci-flow: tile-place tile-check $(CI_OUT)/constraints_func.log $(CI_OUT)/constrai
 	signoff run signoff/pfp_tile.toml --early $(TILE_RESULTS)/3_place.odb --out $(CI_OUT)/early/pfp_tile
 	$(MAKE) --no-print-directory top-place top-check $(CI_OUT)/top_constraints_func.log
 	signoff run signoff/pfp_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(CI_OUT)/early/pfp_top
+
+# TOP PICTURE
+.PHONY: top-picture
+top-picture: $(PICTURES)/pfp_top_placed.png $(PICTURES)/pfp_top_placed_small.png
+
+$(PICTURES)/pfp_top_placed.png: $(TOP_RESULTS)/3_place.odb $(STAMPS)/tile_picture.md5
+	mkdir -p $(PICTURES)
+	PICTURE_DATABASE=$< PICTURE_IMAGE=$@ PICTURE_PIXELS=1200 PICTURE_HIDE="V6 M7 V7 M8 V8 M9" \
+	  $(PICTURE_RUN) flow/common/picture.tcl

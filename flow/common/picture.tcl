@@ -22,6 +22,13 @@ foreach layer {V0 M1 V1 M2 V2} {
   gui::set_display_controls "Layers/$layer" visible false
 }
 
+# At the top the M7 to M9 grid covers the macros, so it can be hidden too.
+if {[info exists ::env(PICTURE_HIDE)]} {
+  foreach layer $::env(PICTURE_HIDE) {
+    gui::set_display_controls "Layers/$layer" visible false
+  }
+}
+
 # IMAGE
 # The area is given, because an offscreen window has no size to fit the
 # layout into. The margin leaves room for the pin markers outside the die.
