@@ -51,7 +51,9 @@ TILE_PLACE_SCRIPTS := flow/common/scan_stitch.tcl flow/common/connect_supplies.t
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TILE_SYNTH_DONT_USE := $(TILE_DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
 
-TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS runs serially: its rule for 1_2_yosys.v and 1_2_yosys.sdc names two
+# targets, so a parallel make runs two syntheses into the same files.
+TILE_ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-check
@@ -151,7 +153,7 @@ $(CI_OUT)/top_constraints_%.log: $(TOP_RESULTS)/3_place.odb constraints/pfp_top/
 
 ci-flow: tile-place tile-check $(CI_OUT)/constraints_func.log $(CI_OUT)/constraints_capture.log
 	signoff run signoff/pfp_tile.toml --early $(TILE_RESULTS)/3_place.odb --out $(CI_OUT)/early/pfp_tile
-	$(MAKE) --no-print-directory top-place top-check $(CI_OUT)/top_constraints_func.log
+	$(MAKE) --no-print-directory -j 1 top-place top-check $(CI_OUT)/top_constraints_func.log
 	signoff run signoff/pfp_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(CI_OUT)/early/pfp_top
 
 # TOP PICTURE
