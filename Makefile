@@ -113,10 +113,10 @@ $(PICTURES)/%_small.png: $(PICTURES)/%.png
 CI_OUT := build/ci
 CI_SIGNOFF := lock,design,bench,mutants
 
-.PHONY: ci ci-model ci-xcheck ci-flow ci-function-pfp_tile ci-function-pfp_top
+.PHONY: ci ci-model ci-xcheck ci-read ci-flow ci-function-pfp_tile ci-function-pfp_top
 ci:
 	$(MAKE) --no-print-directory --output-sync=target -j 4 \
-	  ci-model ci-xcheck ci-function-pfp_tile ci-function-pfp_top ci-flow
+	  ci-model ci-xcheck ci-read ci-function-pfp_tile ci-function-pfp_top ci-flow
 	@echo "CI PASS"
 
 ci-model:
@@ -126,6 +126,17 @@ ci-model:
 
 ci-xcheck:
 	XCHECK_WORK=$(CURDIR)/$(CI_OUT)/xcheck tests/xcheck/run.sh
+
+# The RTL is plain Verilog 2005 (plan review R11): Icarus in that mode and a
+# Yosys read without -sv must both take it.
+CI_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CI_RTL := $(sort $(wildcard rtl/*.v))
+
+ci-read:
+	mkdir -p $(CI_OUT)
+	iverilog -g2005 -I rtl -s pfp_top -o $(CI_OUT)/read.vvp $(CI_RTL) sim/*.v $(CI_CELLS)
+	cp $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(CI_OUT)/seq.lib
+	yosys -q -p 'read_liberty -lib $(CI_OUT)/seq.lib; read_verilog -I rtl $(CI_RTL); read_verilog -lib sim/*.v; hierarchy -check -top pfp_top'
 
 ci-function-pfp_tile:
 	signoff run signoff/pfp_tile.toml --only $(CI_SIGNOFF) --out $(CI_OUT)/signoff/pfp_tile

@@ -13,8 +13,8 @@ specification describe the fixed design.
 
 The table keeps the result. Rows R1 to R13 are the findings of the plan review,
 and rows C1 to C5 the cases of a second review of the fixed plan. Each row
-names the test or run that covers it. A row's status is either "test written,
-not yet run" or "open", until the run that covers it has been made.
+names the test or run that covers it and what that run gave. The runs are
+recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +41,7 @@ not yet run" or "open", until the run that covers it has been made.
      - Sustained run printing ``layer_cycles`` 32. Back-pressure run with
        ``corr_ready`` low for 1 to 10 cycles from every cycle of a layer,
        every word checked.
-     - test written, not yet run
+     - passed: sustained run gives ``layer_cycles`` 32, back-pressure run passes
    * - R2
      - With all control one stage ahead of the rows, group 0's products land
        in group 1, and word 0 of a later layer is read on the boundary edge
@@ -52,7 +52,7 @@ not yet run" or "open", until the run that covers it has been made.
        ``row_valid``, ``row_group`` and the readout select travel with them.
      - Back-pressure run with back-to-back layers on random tableaux, word 0
        of the second layer and every word of the third checked.
-     - test written, not yet run
+     - passed in the back-pressure and workload runs
    * - R3
      - A generator that starts refilling only after the consuming edge writes
        ``T[127:124]`` on the next boundary edge. Qubits 62 and 63 then take a
@@ -62,7 +62,7 @@ not yet run" or "open", until the run that covers it has been made.
        before every boundary. An assertion in the lane checks it.
      - Batch start and two back-to-back layers with bits 124 to 127 checked
        against the model. The assertion is live in every run.
-     - test written, not yet run
+     - passed: bits 124 to 127 checked in every run, the lane assertion never fired
    * - R4
      - An LFSR stepped four bits a cycle (taps 32, 22, 2, 1) makes
        ``x16 ^ x11 ^ x1 ^ z0 ^ x0 = 0`` in every layer of every shot, so the
@@ -72,7 +72,7 @@ not yet run" or "open", until the run that covers it has been made.
        complexity of 244 per stream, well above the 128 bits of a layer.
      - The model's twirl statistics: Berlekamp-Massey linear complexity, rank
        of the layer blocks and per-qubit Pauli frequencies.
-     - test written, not yet run
+     - passed: linear complexity 244 per stream and at every layer offset, rank 128 of 128, frequencies within bounds
    * - R5
      - The latency and throughput goals were judged only by a full sign-off
        run. Because CI runs the testbench alone, a lost cycle could land unseen.
@@ -81,7 +81,7 @@ not yet run" or "open", until the run that covers it has been made.
        ``first_word_latency`` is over 11.
      - A copy of the design with one extra readout stage must fail the
        testbench, shown once.
-     - open
+     - open: the bench prints both figures and fails on a miss; the planted extra readout stage is configured as a sign-off fault but has not been run
    * - R6
      - A LAYER sent first after reset can never start and blocks the
        BATCH_START behind it. A BATCH_END with no batch open publishes
@@ -92,7 +92,7 @@ not yet run" or "open", until the run that covers it has been made.
        ``ORDER`` and are dropped. A batch start waits for the snapshot copy.
      - Commands run with each case, the last one in every cycle of the copy,
        checking the error flag, the snapshot and the next batch.
-     - test written, not yet run
+     - passed in the commands run
    * - R7
      - With a plain two-flop reset synchronizer, ``cmd_ready`` stays high for
        three edges after ``rst_core_n`` falls, and three commands are accepted
@@ -106,7 +106,7 @@ not yet run" or "open", until the run that covers it has been made.
        offset in live traffic, checking that no handshake completes from the
        first edge with the pin low. The sign-off crossing check on the reset
        scheme.
-     - test written, not yet run
+     - passed: the reset runs check every edge with a reset pin low
    * - R8
      - The head draws about 1.5 W/mm\ :sup:`2`. Scaled from the kit's notes,
        single-point bumps on the alternating 50 um grid give about 6% drop
@@ -118,7 +118,7 @@ not yet run" or "open", until the run that covers it has been made.
        and an early grid estimate on the placed top.
      - Top IR estimate on the placed floorplan with the macro powers and
        estimated cell power, then the sign-off IR check at each level.
-     - open
+     - open: the first estimate on the placed top reads 4.16% (VSS) and 3.49% (VDD) against the 2.0% share
    * - R9
      - The spine's trunk signals need about 42 um, not 30 um. The tile's logic
        needs 46 by 115 um at 54%, not 43 by 108 um, and the outline grows to
@@ -132,7 +132,7 @@ not yet run" or "open", until the run that covers it has been made.
      - Tile synthesis and placement at 54%. Top global route with the tile
        abstracts, reading the spine's overflow. The floorplan check measuring
        every gap between tiles.
-     - open
+     - partly closed: tile placed at 53.7%, spine 42.2 um, gaps 4.06 um; global route of the placed top has no overflow
    * - R10
      - The 1,104 SRAM input pins each need about 34 ps more delay at FF, about
        three buffers a pin (3,300 cells, 241 um\ :sup:`2`). With the shift hold
@@ -144,7 +144,7 @@ not yet run" or "open", until the run that covers it has been made.
        shared write bus.
      - Top clock tree and hold repair, with the hold-buffer area script at
        each level.
-     - open
+     - open: no clock tree yet
    * - R11
      - A SystemVerilog package (``rtl/pfp_pkg.sv``) breaks the requirement that
        the RTL is Verilog that a plain Verilog reader accepts.
@@ -153,7 +153,7 @@ not yet run" or "open", until the run that covers it has been made.
        include.
      - Icarus with ``-g2005`` and Yosys ``read_verilog`` without ``-sv`` read
        the whole RTL cleanly.
-     - open
+     - passed: Icarus with -g2005 and a Yosys read without -sv take the RTL, in CI
    * - R12
      - The boundary path (tap register, AND, seven XOR levels, twirl XOR)
        needs about 770 ps at SS in RVT, against about 710 ps left after the
@@ -165,7 +165,7 @@ not yet run" or "open", until the run that covers it has been made.
        and the twirl XOR leaves the path.
      - Tile synthesis and placement at SS with scan, clock gates, OCV and
        uncertainty, the worst paths read and recorded.
-     - open
+     - passed at placement: tile WNS +81.9 ps at SS in LVT with no SLVT; boundary path +104.3 ps
    * - R13
      - The platform's models of both macros OR written data into the old
        word, so a tableau reload or a second snapshot reads wrong data. The
@@ -175,7 +175,7 @@ not yet run" or "open", until the run that covers it has been made.
        the sign-off command.
      - Register port run reloading a layer with new data. Snapshot run with
        two batches.
-     - test written, not yet run
+     - passed in the register and snapshot runs with the project's macro models
    * - C1
      - After a release, ``snap_avail`` stays high until the cleared full flag
        has come back from ``clk_core``. A reader that polls it right after its
@@ -187,7 +187,7 @@ not yet run" or "open", until the run that covers it has been made.
        is low is ignored.
      - Snapshot run with a reader that polls ``snap_avail`` right after each
        release and checks every word it reads.
-     - test written, not yet run
+     - passed in the snapshots and reset-sweep runs
    * - C2
      - The asynchronously asserted synchronizer output drives synchronous
        resets directly. An assertion close to a clock edge then resets some
@@ -200,7 +200,7 @@ not yet run" or "open", until the run that covers it has been made.
        handshakes and accept strobes.
      - Resets run with a core reset at every cycle offset during tableau
        loads, the tableau read back afterwards. The sign-off crossing check.
-     - test written, not yet run
+     - fixed in the reset synchronizer; the reset runs pass
    * - C3
      - Capture pulses the four scan clocks together, but they arrive through
        separate pins and clock trees. Paths between them then have only the 8
@@ -211,7 +211,7 @@ not yet run" or "open", until the run that covers it has been made.
        shift.
      - Hold in capture mode at the fast corner in the sign-off timing check,
        and the pattern rule given to the chip team in the integration notes.
-     - open
+     - open: stated as a test rule; no capture pattern exists yet
    * - C4
      - A core reset between words 0 to 2 and word 3 of a row clears the
        staging. Word 3 then commits a row made of zeros and its own word and
@@ -222,7 +222,7 @@ not yet run" or "open", until the run that covers it has been made.
        ``ROW_INCOMPLETE`` and is acknowledged.
      - Register port run checking ``ROW_INCOMPLETE``. Resets run with a core
        reset during a row load and the row read back.
-     - test written, not yet run
+     - passed in the registers and resets runs
    * - C5
      - ``cmd_ready`` depended on the opcode in ``cmd_data``, so that unknown
        opcodes could be accepted at once. That path from input to output has
@@ -233,4 +233,4 @@ not yet run" or "open", until the run that covers it has been made.
        one command is accepted every three cycles.
      - Commands run holding each command until accepted and checking when it
        is taken. The sign-off port budget check in ``func``.
-     - test written, not yet run
+     - passed: ``cmd_ready`` comes from flops; early sign-off times the port

@@ -1,0 +1,23 @@
+Runs
+====
+
+One row a run that decided something. Slack figures are at SS in functional
+mode with placement parasitics and ideal clocks; overflow is from a global
+route of the placed database. Records are in the files named in the first
+column.
+
+=========================  ========  =============  =========  ======  ========  ========  =====  ===========
+run                        commit    stage reached  WNS (ps)   TNS     hold      overflow  DRC    cell area
+=========================  ========  =============  =========  ======  ========  ========  =====  ===========
+``tile-synth-1``           16385af   synthesis      n/a        n/a     n/a       n/a       n/a    2,815 um2
+``tile-place-1``           16385af   placement      +81.9      0       +9.4      not run   n/a    3,046 um2
+``top-place-1`` (a)        11b7ac2   placement      -1031      -4859   n/a       not run   n/a    n/a
+``top-place-1`` (b)        11b7ac2   placement      -71.5      -301.6  n/a       not run   n/a    n/a
+``top-place-1`` (c)        4c8e9a9   placement      +27.1      0       +11.3     0         n/a    4,085 um2
+``function-1``             64afd2e   bench          n/a        n/a     n/a       n/a       n/a    n/a
+=========================  ========  =============  =========  ======  ========  ========  =====  ===========
+
+The top's cell area leaves out the 18 macros. Runs (a) and (b) of the top
+differ from (c) only in the top's SDC and synthesis settings, which are
+described in ``top-place-1.rst``. The clean CI run of commit ``64afd2e`` gave
+the same tile figures as ``tile-place-1``.
