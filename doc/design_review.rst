@@ -81,7 +81,7 @@ recorded in ``runs/``.
        ``first_word_latency`` is over 11.
      - A copy of the design with one extra readout stage must fail the
        testbench, shown once.
-     - open: the bench prints both figures and fails on a miss; the planted extra readout stage is configured as a sign-off fault but has not been run
+     - passed: the planted extra readout stage with no added FIFO entry fails the bench (sign-off faults check, ``tests/faults/extra_readout_stage.patch``)
    * - R6
      - A LAYER sent first after reset can never start and blocks the
        BATCH_START behind it. A BATCH_END with no batch open publishes
