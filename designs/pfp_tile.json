@@ -61,7 +61,8 @@
       "+test=commands",
       "+test=resets",
       "+test=reset_sweep",
-      "+test=model +case=s8_clifford"
+      "+test=model +case=s8_clifford",
+      "+test=capture"
     ],
     "defines": [
       "PFP_ASSERT"

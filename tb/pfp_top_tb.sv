@@ -40,10 +40,17 @@ module pfp_top_tb;
   localparam int PROMPT_LIMIT = 4;
   localparam int REG_TIMEOUT = 200;
 
-  // DUT PORTS
+  // BENCH CLOCKS
+  // Every process of the bench runs on these. They drive the functional
+  // clock pins in every run but the capture run.
   logic clk_core = 1'b0;
   logic clk_rd = 1'b0;
   logic clk_reg = 1'b0;
+
+  // DUT PORTS
+  logic core_clock_pin = 1'b0;
+  logic rd_clock_pin = 1'b0;
+  logic reg_clock_pin = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_rd_n = 1'b0;
   logic rst_reg_n = 1'b0;
@@ -81,9 +88,9 @@ module pfp_top_tb;
   wire [38:0] scan_out;
 
   pfp_top dut (
-    .clk_core      (clk_core),
-    .clk_rd        (clk_rd),
-    .clk_reg       (clk_reg),
+    .clk_core      (core_clock_pin),
+    .clk_rd        (rd_clock_pin),
+    .clk_reg       (reg_clock_pin),
     .rst_core_n    (rst_core_n),
     .rst_rd_n      (rst_rd_n),
     .rst_reg_n     (rst_reg_n),
@@ -120,17 +127,39 @@ module pfp_top_tb;
   // Edges are placed on an absolute grid so that the mean period is exact
   // after rounding to the picosecond, and the three start phases differ so
   // that the domains slide past one another.
+  // In the capture run one process makes a single waveform of SCAN_PERIOD for
+  // the four scan pins and the three bench clocks, so that every edge is the
+  // same edge, and the functional clock pins stay low.
+  localparam real SCAN_PERIOD = 2.0;
   real core_period = 0.8888;
+
+  function automatic bit capture_run();
+    string name;
+    return $value$plusargs("test=%s", name) != 0 && name == "capture";
+  endfunction
 
   initial begin : core_clock
     real edge_time;
+    bit scan_clocks;
     if (!$value$plusargs("period_ns=%f", core_period)) begin
       core_period = 0.8888;
     end
+    scan_clocks = capture_run();
+    if (scan_clocks) core_period = SCAN_PERIOD;
     edge_time = 0.1;
     forever begin
       #(edge_time - $realtime);
       clk_core = ~clk_core;
+      if (scan_clocks) begin
+        clk_rd = clk_core;
+        clk_reg = clk_core;
+        clk_scan0 = clk_core;
+        clk_scan1 = clk_core;
+        clk_scan2 = clk_core;
+        clk_scan3 = clk_core;
+      end else begin
+        core_clock_pin = clk_core;
+      end
       edge_time = edge_time + core_period / 2.0;
     end
   end
@@ -138,20 +167,26 @@ module pfp_top_tb;
   initial begin : rd_clock
     real edge_time;
     edge_time = 0.3711;
-    forever begin
-      #(edge_time - $realtime);
-      clk_rd = ~clk_rd;
-      edge_time = edge_time + RD_PERIOD / 2.0;
+    if (!capture_run()) begin
+      forever begin
+        #(edge_time - $realtime);
+        clk_rd = ~clk_rd;
+        rd_clock_pin = clk_rd;
+        edge_time = edge_time + RD_PERIOD / 2.0;
+      end
     end
   end
 
   initial begin : reg_clock
     real edge_time;
     edge_time = 1.2345;
-    forever begin
-      #(edge_time - $realtime);
-      clk_reg = ~clk_reg;
-      edge_time = edge_time + REG_PERIOD / 2.0;
+    if (!capture_run()) begin
+      forever begin
+        #(edge_time - $realtime);
+        clk_reg = ~clk_reg;
+        reg_clock_pin = clk_reg;
+        edge_time = edge_time + REG_PERIOD / 2.0;
+      end
     end
   end
 
@@ -200,21 +235,27 @@ module pfp_top_tb;
   // REFERENCE ARITHMETIC
   logic [31:0] twirl_state [SHOTS];
 
-  function automatic logic [31:0] twirl_load(logic [31:0] seed, int shot);
+  function automatic logic [31:0] shot_mix(int shot);
     logic [31:0] constants [6];
-    logic [31:0] state;
+    logic [31:0] mix;
     constants[0] = 32'h9E3779B9;
     constants[1] = 32'h7F4A7C15;
     constants[2] = 32'hF39CC060;
     constants[3] = 32'h5CEDC834;
     constants[4] = 32'hB5297A4D;
     constants[5] = 32'h68E31DA4;
-    state = seed;
+    mix = 32'd0;
     for (int i = 0; i < 6; i++) begin
       if (shot[i]) begin
-        state = state ^ constants[i];
+        mix = mix ^ constants[i];
       end
     end
+    return mix;
+  endfunction
+
+  function automatic logic [31:0] twirl_load(logic [31:0] seed, int shot);
+    logic [31:0] state;
+    state = seed ^ shot_mix(shot);
     if (state[4:0] == 5'd0) state[0] = 1'b1;
     if (state[11:5] == 7'd0) state[5] = 1'b1;
     if (state[20:12] == 9'd0) state[12] = 1'b1;
@@ -321,7 +362,8 @@ module pfp_top_tb;
   // CHECKED ROWS
   // A run that loads only some rows leaves the others unknown. Every row it
   // writes is zero in the unknown columns, so an unknown frame bit never
-  // reaches a checked one, and only checked frame bits are compared.
+  // reaches a checked one, and only checked frame bits are compared. The words
+  // of a batch's first layer are the twirl alone, so all their bits are.
   logic [127:0] checked_bits = '1;
   logic [63:0] checked_x = '1;
   logic [63:0] checked_z = '1;
@@ -380,6 +422,7 @@ module pfp_top_tb;
     logic [255:0] expect_data;
     logic [255:0] alternate;
     logic [255:0] ambiguous;
+    logic [255:0] compared;
     int command_number;
     int layer;
     int word;
@@ -533,6 +576,7 @@ module pfp_top_tb;
       entry.expect_data = pack_word(frame_expect[2 * w], frame_expect[2 * w + 1]);
       entry.alternate = pack_word(frame_alternate[2 * w], frame_alternate[2 * w + 1]);
       entry.ambiguous = pack_word(mask, mask);
+      entry.compared = (current_layer < 0) ? '1 : pack_word(checked_bits, checked_bits);
       entry.command_number = layer_sequence;
       entry.layer = layer;
       entry.word = w;
@@ -680,7 +724,7 @@ module pfp_top_tb;
   function automatic void check_word(word_t entry, logic [255:0] observed);
     logic [255:0] differ;
     logic [255:0] differ_alternate;
-    differ = (observed ^ entry.expect_data) & pack_word(checked_bits, checked_bits);
+    differ = (observed ^ entry.expect_data) & entry.compared;
     if (entry.ambiguous == '0) begin
       if (differ != '0) begin
         fail($sformatf("layer %0d (command %0d) word %0d: %0d bits differ, first at corr_data[%0d]",
@@ -1740,6 +1784,68 @@ module pfp_top_tb;
     check_counts("registers");
   endtask
 
+  // SEED SWEEP
+  // Short batches of one layer, whose words are the first twirl block of
+  // every shot. Seed k makes LFSR field f zero in shot (k + f*SHOTS/4) mod
+  // SHOTS, so that every shot takes the zero fix of every field once, and the
+  // other shots see both values of each field's low bit.
+  task automatic seed_sweep(int layer);
+    logic [31:0] field_mask [4];
+    int field_low [4];
+    logic [31:0] seeds [$];
+    logic [31:0] seed;
+    logic [31:0] mixed;
+    bit zero_seen;
+    bit [1:0] low_seen;
+    int target;
+
+    field_mask = '{32'h0000_001F, 32'h0000_0FE0, 32'h001F_F000, 32'hFFE0_0000};
+    field_low = '{0, 5, 12, 21};
+    for (int k = 0; k < SHOTS; k++) begin
+      seed = 32'd0;
+      for (int f = 0; f < 4; f++) begin
+        seed = seed | (shot_mix((k + f * SHOTS / 4) % SHOTS) & field_mask[f]);
+      end
+      seeds.push_back(seed);
+    end
+
+    // whole state zero in one shot, then both constant seeds
+    seeds.push_back(shot_mix(random_below(SHOTS)));
+    seeds.push_back(32'hFFFF_FFFF);
+    seeds.push_back(32'd0);
+
+    for (int s = 0; s < SHOTS; s++) begin
+      for (int f = 0; f < 4; f++) begin
+        zero_seen = 1'b0;
+        low_seen = 2'b00;
+        foreach (seeds[k]) begin
+          mixed = seeds[k] ^ shot_mix(s);
+          if ((mixed & field_mask[f]) == 32'd0) zero_seen = 1'b1;
+          low_seen[mixed[field_low[f]]] = 1'b1;
+        end
+        if (!zero_seen || low_seen != 2'b11) begin
+          fail($sformatf("bench error: the seed sweep misses field %0d of shot %0d", f, s));
+        end
+      end
+    end
+
+    // The next seed is written once the batch before it has started.
+    target = snapshots_read + seeds.size();
+    reader_shots = SHOTS / 4;
+    foreach (seeds[k]) begin
+      reg_write(SEED_ADDRESS, seeds[k]);
+      push_command(plain_command(BATCH_START));
+      push_command(layer_command(layer));
+      push_command(plain_command(BATCH_END));
+      while (command_queue.size() > 2) @(posedge clk_core);
+    end
+    wait_commands(600, "seed sweep");
+    wait_words(200, "seed sweep");
+    wait_snapshots(target, 2000, "seed sweep");
+    reader_shots = SHOTS;
+    note($sformatf("seed sweep: %0d batches", seeds.size()));
+  endtask
+
   // TEST: SNAPSHOTS
   task automatic test_snapshots();
     int layer;
@@ -1808,6 +1914,8 @@ module pfp_top_tb;
     wait_snapshots(snapshots_read + 1, 1000, "poll after release");
     wait_commands(400, "snapshots");
     wait_words(200, "snapshots");
+
+    seed_sweep(layer);
     core_cycles(20);
     check_counts("snapshots");
     reg_check(STATUS_ADDRESS, 32'h0, 32'h0000_000F, "STATUS at the end");
@@ -2167,6 +2275,27 @@ module pfp_top_tb;
     end
   endtask
 
+  // TEST: CAPTURE MODE
+  // With test_mode high and scan_en low every top flop runs on clk_scan0 and
+  // pair p on clk_scan<p>. The four pins carry one waveform (see CLOCKS).
+  task automatic test_capture();
+    int chosen [$];
+
+    choose_checked_rows();
+    pick_layers(2, chosen);
+    reg_check(ID_ADDRESS, ID_VALUE, 32'hFFFF_FFFF, "ID in capture mode");
+    load_layer(chosen[0]);
+    load_layer(chosen[1]);
+    check_row(chosen[1], random_checked_row(), "read-back in capture mode");
+    reader_mode = READER_NORMAL;
+    reg_write(SEED_ADDRESS, random32());
+    run_batch('{chosen[0], chosen[1]}, "capture mode");
+    wait_words(200, "capture mode");
+    wait_snapshots(1, 1000, "capture mode");
+    core_cycles(10);
+    check_counts("capture mode");
+  endtask
+
   // TEST: CROSS-CHECK AGAINST A REFERENCE MODEL FILE
   // Loads the layers that the case uses, runs its batch and compares every
   // word and the snapshot with the file. Returns the distinct layers.
@@ -2254,11 +2383,12 @@ module pfp_top_tb;
       "workload": limit = 120000.0;
       "stalls": limit = 50000.0;
       "registers": limit = 60000.0;
-      "snapshots": limit = 30000.0;
+      "snapshots": limit = 60000.0;
       "commands": limit = 70000.0;
       "resets": limit = 30000.0;
       "reset_sweep": limit = 70000.0;
       "model": limit = 100000.0;
+      "capture": limit = 40000.0;
       default: limit = 1000.0;
     endcase
     fork
@@ -2269,6 +2399,7 @@ module pfp_top_tb;
       end
     join_none
 
+    if (test_name == "capture") test_mode = 1'b1;
     power_on_reset();
     case (test_name)
       "workload": test_workload();
@@ -2279,6 +2410,7 @@ module pfp_top_tb;
       "resets": test_resets();
       "reset_sweep": test_reset_sweep();
       "model": test_model();
+      "capture": test_capture();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
