@@ -586,8 +586,8 @@ Verification
 The specification and the Python reference model (``model/``) come before the
 RTL. The testbench is written from the specification by someone other than
 the RTL's author. It keeps its own scoreboard and checks each correction word
-and each snapshot. Its runs stay short, about 10 seconds together, because
-the mutant check repeats them many times.
+and each snapshot. Its runs stay short, about 25 seconds of simulation
+together, because the mutant check repeats them many times.
 
 ==================  ==============  ======================================================
 Testbench run       Review items    Checks
@@ -600,8 +600,9 @@ back-pressure       R1, R2, R3      ``corr_ready`` low for 1 to 10 cycles from e
                                     third back-to-back layer
 register port       R13, C4         tableau load, read back and reload, every CSR, a row
                                     write against a running layer, ``ROW_INCOMPLETE``
-snapshots           R13, C1         two batches with snapshots, a reader polling
-                                    ``snap_avail`` after a release
+snapshots           R13, C1, R4     two batches with snapshots, a reader polling
+                                    ``snap_avail`` after a release, short batches over
+                                    seeds that zero every LFSR field of every shot
 commands            R6, C5          unknown and out-of-order commands, a layer in every
                                     cycle of a snapshot copy, commands held until accepted
 resets              R7, C2, C4      each reset alone in live traffic and at its minimum
@@ -610,6 +611,8 @@ resets              R7, C2, C4      each reset alone in live traffic and at its 
                                     the first cycle after each reset
 model cross-check   all data paths  the reference model's vector files, every word and
                                     snapshot compared
+capture             test clocks     ``test_mode`` high with all four scan clocks on one
+                                    waveform, a two-layer batch and its snapshot checked
 ==================  ==============  ======================================================
 
 R numbers are the findings of the plan review and C numbers the cases of the
