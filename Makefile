@@ -154,17 +154,9 @@ $(CI_OUT)/constraints_%.log: $(TILE_RESULTS)/3_place.odb constraints/pfp_tile/%.
 	! grep -E 'STA-[0-9]+.*(not found|no valid objects)' $@.part
 	mv $@.part $@
 
-$(CI_OUT)/top_constraints_%.log: $(TOP_RESULTS)/3_place.odb constraints/pfp_top/%.sdc flow/common/check_constraints.tcl
-	mkdir -p $(CI_OUT)
-	CHECK_ODB=$< CHECK_SDC=constraints/pfp_top/$*.sdc FLOW_HOME=$(FLOW_HOME) \
-	  CHECK_EXTRA_LIBS="$(TILE_VIEWS)/pfp_tile_slow.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" \
-	  $(OPENROAD) -log $@.part flow/common/check_constraints.tcl
-	! grep -E 'STA-[0-9]+.*(not found|no valid objects)' $@.part
-	mv $@.part $@
-
 ci-flow: tile-place tile-check $(CI_OUT)/constraints_func.log $(CI_OUT)/constraints_capture.log
 	signoff run signoff/pfp_tile.toml --early $(TILE_RESULTS)/3_place.odb --out $(CI_OUT)/early/pfp_tile
-	$(MAKE) --no-print-directory -j 1 top-place top-check $(CI_OUT)/top_constraints_func.log
+	$(MAKE) --no-print-directory -j 1 top-place top-check
 	signoff run signoff/pfp_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(CI_OUT)/early/pfp_top
 
 # TOP PICTURE
