@@ -15,6 +15,7 @@ run                        commit    stage reached  WNS (ps)   TNS     hold     
 ``top-place-1`` (b)        11b7ac2   placement      -71.5      -301.6  n/a       not run   n/a    n/a
 ``top-place-1`` (c)        4c8e9a9   placement      +27.1      0       +11.3     0         n/a    4,085 um2
 ``function-1``             64afd2e   bench          n/a        n/a     n/a       n/a       n/a    n/a
+``function-2``             835a00e   bench          n/a        n/a     n/a       n/a       n/a    n/a
 =========================  ========  =============  =========  ======  ========  ========  =====  ===========
 
 The top's cell area leaves out the 18 macros. Runs (a) and (b) of the top

@@ -41,7 +41,7 @@ figures exactly).
 | static IR, top share 2.0% | 4.16% estimate (VSS) | `runs/top-place-1.rst` (open) |
 | hold buffers under 8% of cell area | not measured (no clock tree) | open |
 | setup and hold in every mode, SS and FF | not run (no routed layout) | open |
-| mutants caught | top 5 survivors, tile 1, both within the bars | `runs/function-1.rst` |
+| mutants caught | top 3 survivors, tile 1, both within the bars | `runs/function-2.rst` (commit `835a00e`) |
 
 What is closed:
 
@@ -49,7 +49,7 @@ What is closed:
   integration notes and the review table (`doc/design_review.rst`).
 - Reference model with the twirl statistics (`model/`).
 - RTL of both levels, with `SHOTS_PER_TILE` set to 8 from the first synthesis.
-- Self-checking testbench of eight runs, written from the specification, and
+- Self-checking testbench of nine runs, written from the specification, and
   the four-state reset check (`tests/xcheck/run.sh`).
 - `signoff run --only lock,design,bench,mutants` passes at both levels, and
   `signoff run --early` passes on both placed databases.
@@ -66,7 +66,7 @@ What is open:
   834 to 835 flops), but the chain description, lockup latches and the shift
   simulation do not exist yet.
 - Coverage, gate-level simulation and flat timing have not been run.
-- The mutant survivors listed in `runs/function-1.rst` have no better test yet.
+- Four mutant survivors (`runs/function-2.rst`) have no better test yet.
 
 `signoff/pending` lists the open items that a sign-off run would report.
 
@@ -81,7 +81,7 @@ ImageMagick (`magick`, for the small pictures) and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, four-state check, lock, design, bench and mutants at both levels, both levels through placement with their floorplan and constraint checks and the early sign-off runs |
+| `make ci` | the test command (about 35 minutes): model tests, four-state check, Verilog 2005 read check, lock, design, bench and mutants at both levels, both levels through placement with their floorplan checks, the tile's constraint check and the early sign-off runs |
 | `make tile-synth tile-floorplan tile-place tile-check` | tile stages and its floorplan check |
 | `make top-synth top-floorplan top-place top-check top-ir` | top stages, floorplan check and the first IR estimate |
 | `make tile-picture top-picture` | layout pictures in `runs/pictures/` |
