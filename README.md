@@ -70,6 +70,27 @@ What is open:
 
 `signoff/pending` lists the open items that a sign-off run would report.
 
+Known weaknesses, found by reading the results and the RTL, not yet acted on:
+
+- The tile's placement leaves a strip 3 to 9 um wide along its west edge
+  empty, because the placer pulls cells toward the pin edge.
+- At the top, the slot muxes and head registers of the right-hand bank pairs
+  drift into the spine, since no region holds them in their channel.
+- The tile views used by the top come from the tile before its clock tree.
+- The tile's chain order ignores where the scan ports are, so chain-end wires
+  can reach about 60 um.
+- The tile's power grid has M5 and M6 straps at a 5.4 um pitch; its own drop
+  has not been measured in a committed run.
+- The test clock muxes are plain logic (ASAP7 has no clock mux cell), so the
+  clock trees pass through AO21 gates.
+- For up to six `clk_rd` edges after `rst_core_n` falls, the snapshot port
+  still takes reads and a release of the discarded snapshot, until the cleared
+  full flag has crossed. A `reg_req` still high when `rst_reg_n` ends is taken
+  as a new request, so the host must drop it during that reset.
+- Under Verilator with the kit's cell Verilog models, two builds of the bench
+  answered one register read a `clk_reg` cycle apart. The sign-off bench uses
+  its own cell models and is not affected.
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only
