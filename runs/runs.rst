@@ -20,5 +20,5 @@ run                        commit    stage reached  WNS (ps)   TNS     hold     
 
 The top's cell area leaves out the 18 macros. Runs (a) and (b) of the top
 differ from (c) only in the top's SDC and synthesis settings, which are
-described in ``top-place-1.rst``. The clean CI run of commit ``64afd2e`` gave
-the same tile figures as ``tile-place-1``.
+described in ``top-place-1.rst``. The clean CI run of commit ``940b4ef`` gave
+the same figures as ``tile-place-1`` and ``top-place-1`` (c).

@@ -23,8 +23,8 @@ GDS and the whole sign-off run are not done yet.
 Figures below come from commit `64afd2e` unless a row says otherwise. The
 function rows are from `make ci-function-pfp_top` and `ci-function-pfp_tile`
 on a clean clone of that commit; the layout rows are from the placement runs
-recorded in `runs/` (the clean CI run of that commit reproduced the tile's
-figures exactly).
+recorded in `runs/`. The clean CI run of commit `940b4ef` (`make ci`, 30.5
+minutes, CI PASS) reproduced both levels' placement figures exactly.
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -102,7 +102,7 @@ ImageMagick (`magick`, for the small pictures) and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 35 minutes): model tests, four-state check, Verilog 2005 read check, lock, design, bench and mutants at both levels, both levels through placement with their floorplan checks, the tile's constraint check and the early sign-off runs |
+| `make ci` | the test command (about 30 minutes): model tests, four-state check, Verilog 2005 read check, lock, design, bench and mutants at both levels, both levels through placement with their floorplan checks, the tile's constraint check and the early sign-off runs |
 | `make tile-synth tile-floorplan tile-place tile-check` | tile stages and its floorplan check |
 | `make top-synth top-floorplan top-place top-check top-ir` | top stages, floorplan check and the first IR estimate |
 | `make tile-picture top-picture` | layout pictures in `runs/pictures/` |
