@@ -81,6 +81,35 @@ $(TILE_REPORTS)/3_func_timing.rpt: $(TILE_RESULTS)/3_place.odb $(STAMPS)/tile_pl
 	  $(OPENROAD) -log $(TILE_LOGS)/3_func_timing.log flow/pfp_tile/place_timing.tcl
 	mv $@.part $@
 
+# BACK END
+# Each stage restarts only when its own settings or scripts change. The
+# final stage writes the database, the netlist, the SPEF and the GDS.
+TILE_BACK_END := flow/pfp_tile/back_end.mk
+
+.PHONY: tile-cts tile-grt tile-route tile-final
+tile-cts: $(TILE_RESULTS)/4_cts.odb
+tile-grt: $(TILE_RESULTS)/5_1_grt.odb
+tile-route: $(TILE_RESULTS)/5_route.odb
+tile-final: $(TILE_RESULTS)/6_final.gds
+
+$(eval $(call stamp,tile_cts,$(STAMPS)/tile_place.md5 $(TILE_BACK_END) flow/common/pre_cts.tcl flow/common/post_cts.tcl))
+$(eval $(call stamp,tile_grt,$(STAMPS)/tile_cts.md5))
+$(eval $(call stamp,tile_route,$(STAMPS)/tile_grt.md5))
+$(eval $(call stamp,tile_final,$(STAMPS)/tile_route.md5))
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(STAMPS)/tile_cts.md5
+	$(TILE_ORFS) 'DONT_USE_CELLS=$(TILE_DONT_USE)' do-cts
+
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb $(STAMPS)/tile_grt.md5
+	$(TILE_ORFS) 'DONT_USE_CELLS=$(TILE_DONT_USE)' do-grt
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb $(STAMPS)/tile_route.md5
+	$(TILE_ORFS) 'DONT_USE_CELLS=$(TILE_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb $(STAMPS)/tile_final.md5
+	$(TILE_ORFS) 'DONT_USE_CELLS=$(TILE_DONT_USE)' do-finish
+	$(TILE_ORFS) 'DONT_USE_CELLS=$(TILE_DONT_USE)' do-gds
+
 tile-check: $(TILE_RESULTS)/3_place.odb
 	TILE_ODB=$< TILE_CONFIG=$(TILE_CONFIG) \
 	  $(OPENROAD) -log $(TILE_LOGS)/3_check_floorplan.log flow/pfp_tile/check_floorplan.tcl
@@ -167,3 +196,16 @@ $(PICTURES)/pfp_top_placed.png: $(TOP_RESULTS)/3_place.odb $(STAMPS)/tile_pictur
 	mkdir -p $(PICTURES)
 	PICTURE_DATABASE=$< PICTURE_IMAGE=$@ PICTURE_PIXELS=1200 PICTURE_HIDE="V6 M7 V7 M8 V8 M9" \
 	  $(PICTURE_RUN) flow/common/picture.tcl
+
+# SIGN-OFF
+# The whole run of each level from the routed databases, the tile first,
+# since the top's levels check reads the tile's run under build/signoff.
+# The project's own checks follow. This runs outside CI.
+.PHONY: signoff signoff-tile signoff-top
+signoff: signoff-tile signoff-top own-checks
+
+signoff-tile: tile-final
+	signoff run signoff/pfp_tile.toml
+
+signoff-top: top-final signoff-tile
+	signoff run signoff/pfp_top.toml

@@ -49,3 +49,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAIN_BITS = 0 1 2 3
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/common/connect_supplies.tcl
+
+# BACK END
+# Settings from the clock tree on sit in a file of their own, so that a change
+# there does not start synthesis again.
+include $(TILE_FLOW)/back_end.mk

@@ -20,6 +20,18 @@ foreach library $libraries {
 # DATABASE
 read_db $::env(TILE_DATABASE)
 
+# PARASITICS
+# A routed tile is read with its extracted parasitics and its built clock
+# tree, before the constraints, so that the port delays count from the
+# tree's mean arrival. A placed tile gets wire estimates and ideal clocks.
+source $platform/setRC.tcl
+set routed [expr {[info exists ::env(TILE_SPEF)] && $::env(TILE_SPEF) ne ""}]
+
+if {$routed} {
+  read_spef $::env(TILE_SPEF)
+  set ::clock_tree_built 1
+}
+
 # CONSTRAINTS
 # The tile's functional SDC is read without set_driving_cell, because
 # write_timing_model would count the driving cell into every arc.
@@ -34,14 +46,18 @@ puts $target [join $lines "\n"]
 close $target
 read_sdc $stripped
 
-# PARASITICS
-# A placed tile gets wire estimates. A floorplanned one is timed without.
-source $platform/setRC.tcl
-set unplaced [lsearch -all -exact [lmap inst [[ord::get_db_block] getInsts] { $inst isPlaced }] 0]
-
-if {![llength $unplaced]} {
+if {$routed} {
+  set_propagated_clock [all_clocks]
+} else {
   estimate_parasitics -placement
 }
+
+# INSERTION DELAY
+# The top balances its tree against the mean clock arrival at the tile's
+# registers, which the model does not state.
+set latency [open $views/pfp_tile_${corner}_latency.txt w]
+puts $latency [format "%.1f" [mean_clock_arrival clk_core]]
+close $latency
 
 # The model carries no source latency, as in the flow's own abstracts.
 set_clock_latency -source 0 [all_clocks]

@@ -1,0 +1,11 @@
+# CLOCK TREE
+# Timing repair runs after the SDC has been read again with the built tree.
+# SDC_FILE is unset by then, so the path goes under a name of its own.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_CONSTRAINTS = $(SDC_FILE)
+export PRE_CTS_TCL = $(PROJECT)/flow/common/pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT)/flow/common/post_cts.tcl
+
+# ROUTING
+export SKIP_REPORT_METRICS = 1
