@@ -1,5 +1,8 @@
-include = "signoff/pfp_top.limits.toml"
+include = ["signoff/pfp_top.limits.toml", "signoff/pfp_top.bumps.toml"]
 design = "design.json"
+
+# The scan clocks keep a fixed 2.5 ns stagger, and capture times the paths between them
+related_clocks = [["clk_scan0", "clk_scan1", "clk_scan2", "clk_scan3"]]
 
 [files]
 synth = "build/orfs/results/asap7/pfp_top/base/1_2_yosys.v"
@@ -57,3 +60,49 @@ reason = "scan chains are stitched after global placement"
 [[fault]]
 patch = "tests/faults/extra_readout_stage.patch"
 fails = "bench"
+
+# CLOCK CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_rd_n", "rst_reg_n"]
+modes = ["func"]
+reason = "Each reset pin clears the first and sets the second DFFASRHQNx1 stage of its domain's synchronizer, which releases two edges after the pin rises"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_rd_n", "rst_reg_n"]
+modes = ["shift", "capture"]
+reason = "test_mode passes each reset pin around its synchronizer, so the tester drives every domain's reset directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.req_level", "u_reg_port.ack_level", "u_reset_sync_reg.u_second"]
+reason = "Register port request and acknowledge levels, and the register domain's asynchronous reset into clk_core, each through a two-flop pfp_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_snapshot.full", "u_snapshot.release_level"]
+reason = "Snapshot full flag into clk_rd and release level into clk_core, each through a two-flop pfp_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_we", "u_reg_port.held_addr", "u_reg_port.held_wdata"]
+reason = "Request fields are held while the request level is high, and clk_core copies them only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.core_read_data"]
+reason = "Read data is held from before the acknowledge level rises until the next request, and clk_reg copies it only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+modes = ["func"]
+reason = "The tiles' flops read these chain inputs only while scan_en is high, and it is held low in this mode. The search does not see inside the tile"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[4]", "cmd_data[5]", "cmd_data[6]", "cmd_data[7]", "cmd_data[8]", "cmd_data[9]", "cmd_data[10]", "cmd_data[11]", "cmd_data[12]", "cmd_data[13]", "cmd_data[14]", "cmd_data[15]", "cmd_data[16]", "cmd_data[17]", "cmd_data[18]", "cmd_data[19]", "cmd_data[20]", "cmd_data[21]", "cmd_data[22]", "cmd_data[23]", "cmd_data[24]", "cmd_data[25]", "cmd_data[26]", "cmd_data[27]"]
+reason = "A command word carries only its opcode in bits 31 to 28 and its layer in bits 3 to 0, and the other bits are ignored"
