@@ -49,3 +49,11 @@ model = ["sim/fakeram_256x128.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
+
+# TILE BENCH AT ITS OWN PORTS
+[[extra_bench]]
+top = "pfp_tile_tb"
+files = ["tb/pfp_tile_tb.sv"]
+inc = ["rtl", "tb"]
+defines = ["PFP_ASSERT"]
+plusargs = ["+test=clear +tile=0", "+test=layers +tile=3", "+test=twirl +tile=6", "+test=resets +tile=5"]
