@@ -122,13 +122,17 @@ PICTURES := runs/pictures
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui
 
 .PHONY: tile-picture
-tile-picture: $(PICTURES)/pfp_tile_placed.png $(PICTURES)/pfp_tile_placed_small.png
+tile-picture: $(addprefix $(PICTURES)/, pfp_tile_placed.png pfp_tile_placed_small.png pfp_tile_routed.png pfp_tile_routed_small.png)
 
 $(eval $(call stamp,tile_picture,flow/common/picture.tcl))
 
 $(PICTURES)/pfp_tile_placed.png: $(TILE_RESULTS)/3_place.odb $(STAMPS)/tile_picture.md5
 	mkdir -p $(PICTURES)
 	PICTURE_DATABASE=$< PICTURE_IMAGE=$@ PICTURE_PIXELS=1200 $(PICTURE_RUN) flow/common/picture.tcl
+
+$(PICTURES)/pfp_tile_routed.png: $(TILE_RESULTS)/6_final.gds $(STAMPS)/tile_picture.md5
+	mkdir -p $(PICTURES)
+	PICTURE_DATABASE=$(TILE_RESULTS)/6_final.odb PICTURE_IMAGE=$@ PICTURE_PIXELS=1200 $(PICTURE_RUN) flow/common/picture.tcl
 
 $(PICTURES)/%_small.png: $(PICTURES)/%.png
 	magick $< -strip -resize 300x300 $@
@@ -190,7 +194,12 @@ ci-flow: tile-place tile-check $(CI_OUT)/constraints_func.log $(CI_OUT)/constrai
 
 # TOP PICTURE
 .PHONY: top-picture
-top-picture: $(PICTURES)/pfp_top_placed.png $(PICTURES)/pfp_top_placed_small.png
+top-picture: $(addprefix $(PICTURES)/, pfp_top_placed.png pfp_top_placed_small.png pfp_top_routed.png pfp_top_routed_small.png)
+
+$(PICTURES)/pfp_top_routed.png: $(TOP_RESULTS)/6_final.gds $(STAMPS)/tile_picture.md5
+	mkdir -p $(PICTURES)
+	PICTURE_DATABASE=$(TOP_RESULTS)/6_final.odb PICTURE_IMAGE=$@ PICTURE_PIXELS=1200 PICTURE_HIDE="V6 M7 V7 M8 V8 M9" \
+	  $(PICTURE_RUN) flow/common/picture.tcl
 
 $(PICTURES)/pfp_top_placed.png: $(TOP_RESULTS)/3_place.odb $(STAMPS)/tile_picture.md5
 	mkdir -p $(PICTURES)

@@ -1,9 +1,11 @@
 Runs
 ====
 
-One row a run that decided something. Slack figures are at SS in functional
-mode with placement parasitics and ideal clocks; overflow is from a global
-route of the placed database. Records are in the files named in the first
+One row a run that decided something. Slack figures of placement runs are at
+SS in functional mode with placement parasitics and ideal clocks, and
+overflow is from a global route of the placed database. Runs that reach
+sign-off give its worst setup slack at SS and hold slack at FF over every
+mode, with extracted parasitics. Records are in the files named in the first
 column.
 
 =========================  ========  =============  =========  ======  ========  ========  =====  ===========
@@ -16,6 +18,7 @@ run                        commit    stage reached  WNS (ps)   TNS     hold     
 ``top-place-1`` (c)        4c8e9a9   placement      +27.1      0       +11.3     0         n/a    4,085 um2
 ``function-1``             64afd2e   bench          n/a        n/a     n/a       n/a       n/a    n/a
 ``function-2``             835a00e   bench          n/a        n/a     n/a       n/a       n/a    n/a
+``tile-route-1``           0d7a91f   sign-off PASS  +33.4      0       +8.4      0         0      3,268 um2
 =========================  ========  =============  =========  ======  ========  ========  =====  ===========
 
 The top's cell area leaves out the 18 macros. Runs (a) and (b) of the top
