@@ -218,3 +218,7 @@ signoff-tile: tile-final
 
 signoff-top: top-final signoff-tile
 	signoff run signoff/pfp_top.toml
+
+# OWN CHECKS
+include checks/own_checks.mk
+include checks/flat_timing.mk

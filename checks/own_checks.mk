@@ -1,0 +1,47 @@
+# OWN CHECKS
+# The specification's targets that sign-off does not measure, on each
+# level's final database. The top's drop check takes each tile's shift power
+# from the tile's run. Without SHIFT_VCD the shift activity is estimated.
+CHECKS := build/checks
+CHECK_LEVELS := pfp_tile pfp_top
+CHECK_RUN = FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads 4
+CHECK_SRAM_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/, fakeram_256x128.lib fakeregfile_64x64.lib)
+
+CHECK_RESULTS_pfp_tile := $(TILE_RESULTS)
+CHECK_RESULTS_pfp_top := $(TOP_RESULTS)
+CHECK_FAST_LIBS_pfp_top := $(CHECK_SRAM_LIBS) $(CURDIR)/$(TILE_VIEWS)/pfp_tile_fast.lib
+CHECK_TYPICAL_LIBS_pfp_top := $(CHECK_SRAM_LIBS)
+
+SHIFT_VCD ?=
+SHIFT_VCD_SCOPES_pfp_tile ?= $(addprefix shift_bench.dut.u_tile,0 1 2 3 4 5 6 7)
+SHIFT_VCD_SCOPES_pfp_top ?= shift_bench.dut
+
+.PHONY: own-checks $(foreach level,$(CHECK_LEVELS),slvt-$(level) hold-$(level) shift-ir-$(level))
+
+# The floorplan checks hold the tile's utilization at placement, where the
+# core is sized, and the gaps between the tiles.
+own-checks: $(foreach level,$(CHECK_LEVELS),slvt-$(level) hold-$(level) shift-ir-$(level)) \
+  tile-check top-check flat-timing ci-xcheck
+
+$(addprefix slvt-,$(CHECK_LEVELS)): slvt-%: tile-final top-final
+	mkdir -p $(CHECKS)
+	CHECK_ODB=$(CHECK_RESULTS_$*)/6_final.odb \
+	  $(CHECK_RUN) -log $(CHECKS)/slvt_share_$*.log checks/slvt_share.tcl
+
+$(addprefix hold-,$(CHECK_LEVELS)): hold-%: tile-final top-final
+	mkdir -p $(CHECKS)
+	CHECK_ODB=$(CHECK_RESULTS_$*)/6_final.odb CHECK_REFERENCE_ODB=$(CHECK_RESULTS_$*)/3_place.odb \
+	  CHECK_SDC=$(CHECK_RESULTS_$*)/6_final.sdc CHECK_SPEF=$(CHECK_RESULTS_$*)/6_final.spef \
+	  CHECK_EXTRA_LIBS='$(CHECK_FAST_LIBS_$*)' \
+	  $(CHECK_RUN) -log $(CHECKS)/hold_buffer_area_$*.log checks/hold_buffer_area.tcl
+
+# The top's run reads the tile's shift power, which the tile's run writes.
+shift-ir-pfp_top: shift-ir-pfp_tile
+
+$(addprefix shift-ir-,$(CHECK_LEVELS)): shift-ir-%: tile-final top-final
+	mkdir -p $(CHECKS)
+	CHECK_ODB=$(CHECK_RESULTS_$*)/6_final.odb CHECK_SDC=constraints/$*/shift.sdc \
+	  CHECK_SPEF=$(CHECK_RESULTS_$*)/6_final.spef CHECK_EXTRA_LIBS='$(CHECK_TYPICAL_LIBS_$*)' \
+	  CHECK_TILE_POWER=$(CHECKS)/pfp_tile_shift_power.txt CHECK_BUMPS=signoff/pfp_top.bumps.toml \
+	  CHECK_OUT=$(CHECKS)/shift_ir/$* SHIFT_VCD='$(SHIFT_VCD)' SHIFT_VCD_SCOPES='$(SHIFT_VCD_SCOPES_$*)' \
+	  $(CHECK_RUN) -log $(CHECKS)/shift_ir_$*.log checks/shift_ir.tcl
