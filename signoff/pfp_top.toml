@@ -1,5 +1,6 @@
 include = ["signoff/pfp_top.limits.toml", "signoff/pfp_top.bumps.toml"]
 design = "design.json"
+patience = 3
 
 # The scan clocks keep a fixed 2.5 ns stagger, and capture times the paths between them
 related_clocks = [["clk_scan0", "clk_scan1", "clk_scan2", "clk_scan3"]]

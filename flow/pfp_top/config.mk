@@ -21,6 +21,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/pfp_tile_slow.lib
 export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(TILE_VIEWS)/pfp_tile.gds
 
 # CORNERS
 # LVT comes first, as in the tile, so flops, clock buffers, ties and fill
@@ -34,11 +35,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/pfp_tile
 # SYNTHESIS
 # The four taps are kept as modules of their own. Flat, synthesis merged
 # their equal control registers into one set that drove all eight tiles
-# across the die and missed setup by 72 ps at the south pair.
+# across the die and missed setup by 72 ps at the south pair. The clock
+# muxes are kept too, since flat synthesis merged pair 0's mux into the top
+# core clock's, and pair 0's tiles then could not be balanced on their own.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
-export SYNTH_KEEP_MODULES = pfp_tap
+export SYNTH_KEEP_MODULES = pfp_tap pfp_clock_mux
 export SYNTH_MINIMUM_KEEP_SIZE = 1000000000
 
 # FLOORPLAN
@@ -59,7 +62,7 @@ export TOP_CORE_MARGIN = 1.08
 
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
-export POST_FLOORPLAN_TCL = $(PROJECT)/flow/common/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -77,5 +80,11 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export SCAN_CHAIN_BITS = 32 33 34 35 36 37 38
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/clock_roots.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/common/connect_supplies.tcl
+
+# BACK END
+# Settings from the clock tree on sit in a file of their own, so that a change
+# there does not start synthesis again.
+include $(TOP_FLOW)/back_end.mk

@@ -1,0 +1,24 @@
+# CLOCK TREE
+# Timing repair runs after the SDC has been read again with the built tree.
+# SDC_FILE is unset by then, so the path goes under a name of its own.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_CONSTRAINTS = $(SDC_FILE)
+export PROJECT_FLOW = $(PROJECT)/flow
+export TILE_LATENCY = $(TILE_VIEWS)/pfp_tile_slow_latency.txt
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+
+# ROUTING
+export SKIP_REPORT_METRICS = 1
+
+# FINAL REPORT
+# The platform gives M8 and M9 no resistance, which stops the final drop
+# analysis.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
+
+# GLOBAL ROUTE
+# Repair at global route is left out on this pass: with some 4,000 setup
+# endpoints still failing after the tree, it would take longer than the
+# route itself, and the misses are judged at sign-off instead.
+export SKIP_INCREMENTAL_REPAIR = 1
