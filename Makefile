@@ -144,7 +144,7 @@ $(PICTURES)/%_small.png: $(PICTURES)/%.png
 # The test command of the README. Function checks, the four-state check and
 # the model run beside the tile flow; each signoff run has its own folder.
 CI_OUT := build/ci
-CI_SIGNOFF := lock,design,bench,mutants
+CI_SIGNOFF := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-model ci-xcheck ci-read ci-flow ci-function-pfp_tile ci-function-pfp_top
 ci:

@@ -165,7 +165,7 @@ recorded in ``runs/``.
        and the twirl XOR leaves the path.
      - Tile synthesis and placement at SS with scan, clock gates, OCV and
        uncertainty, the worst paths read and recorded.
-     - passed at placement: tile WNS +81.9 ps at SS in LVT with no SLVT; boundary path +104.3 ps
+     - passed at sign-off of the routed tile (``tile-route-1``): setup +33.4 ps at SS, 91 SLVT cells of 21,479 (0.4%)
    * - R13
      - The platform's models of both macros OR written data into the old
        word, so a tableau reload or a second snapshot reads wrong data. The

@@ -525,6 +525,13 @@ Top ports, gives the numbering). Tile chains go straight to top ports, so no
 chain crosses a phase and no lockup latch is needed. A chain that is later
 stitched across phases gets a ``DLLx1`` lockup latch.
 
+The chain description in ``scan/`` is generated from each level's database
+by ``flow/common/chain_description.tcl``. For each chain it gives the ports,
+the length, the scan clock, the inversion from ``scan_in`` to ``scan_out``
+and the flop order. ``SDFHx1`` has only a QN output, so each stage inverts.
+The script fails when a chain is broken, a scan flop is in no chain, or a
+chain changes phase without a lockup latch.
+
 Shift runs at 100 MHz in four phases, with ``clk_scan<p>`` rising at 2.5p ns.
 The first phase moves the top and pair 0, about 5,900 + 2 x 3,527 = 12,950
 flops, and each other phase moves one pair, 7,054 flops. Each phase boundary
@@ -615,6 +622,13 @@ capture             test clocks     ``test_mode`` high with all four scan clocks
                                     waveform, a two-layer batch and its snapshot checked
 ==================  ==============  ======================================================
 
+A second bench, ``tb/pfp_tile_tb.sv``, drives the tile at its own ports. Its
+four runs check the clearing of the frames at a batch start and a reset, the
+products and twirl of layers with random rows against the tile cycle rules,
+and the readout select. It runs as an extra bench of the tile's sign-off
+configuration, because the top never reads a frame between its clearing and
+the next boundary.
+
 R numbers are the findings of the plan review and C numbers the cases of the
 second review. The design review lists both with their fixes.
 
@@ -653,3 +667,20 @@ The design is signed off when one such run gives a pass at both levels and our
 own scripts pass. Until then each miss stands in ``signoff/pending`` with its
 figure. No target is relaxed, and each timing exception carries its written
 reason in the constraints.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``c8b990b``, the last commit that changed
+``rtl/``. Coverage stood at 100% of lines and branches at both levels when it
+was frozen. From here on an RTL change needs a reason from a report, a
+review or a failing test, and CI runs the coverage check on every landing.
+The outlines at freeze are:
+
+=======  =======================  =======================
+Level    Die                      Core
+=======  =======================  =======================
+tile     49.14 x 122.85 um        46.98 x 120.69 um
+top      146.448 x 725.76 um      144.288 x 723.6 um
+=======  =======================  =======================
