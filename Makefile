@@ -189,7 +189,7 @@ $(CI_OUT)/constraints_%.log: $(TILE_RESULTS)/3_place.odb constraints/pfp_tile/%.
 
 ci-flow: tile-place tile-check $(CI_OUT)/constraints_func.log $(CI_OUT)/constraints_capture.log
 	signoff run signoff/pfp_tile.toml --early $(TILE_RESULTS)/3_place.odb --out $(CI_OUT)/early/pfp_tile
-	$(MAKE) --no-print-directory -j 1 top-place top-check
+	$(MAKE) --no-print-directory -j 1 top-place top-check TILE_VIEW_STAGE=3_place
 	signoff run signoff/pfp_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(CI_OUT)/early/pfp_top
 
 # TOP PICTURE

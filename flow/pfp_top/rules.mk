@@ -23,21 +23,34 @@ TOP_BACK_END := flow/pfp_top/back_end.mk
 # written from the tile's routed database with its extracted parasitics, one
 # corner a session. The folder also holds the tile's other hand-off views
 # and the mean clock arrival at its registers for each corner.
+# CI places the top against views of the placed tile instead, with
+# estimated wires and ideal clocks, so that it need not route the tile.
+TILE_VIEW_STAGE ?= 6_final
 TILE_VIEWS := build/pfp_top/tile
-TILE_VIEW_DATABASE := $(TILE_RESULTS)/6_final.odb
+TILE_VIEW_DATABASE := $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb
+
+ifeq ($(TILE_VIEW_STAGE),6_final)
 TILE_VIEW_SPEF := $(TILE_RESULTS)/6_final.spef
+TILE_VIEW_INPUT := $(TILE_RESULTS)/6_final.gds
+TILE_VIEW_STAMP := $(STAMPS)/tile_final.md5
+else
+TILE_VIEW_SPEF :=
+TILE_VIEW_INPUT := $(TILE_VIEW_DATABASE)
+TILE_VIEW_STAMP := $(STAMPS)/tile_place.md5
+endif
+
 TILE_LIBS := $(addprefix $(TILE_VIEWS)/, pfp_tile_slow.lib pfp_tile_typical.lib pfp_tile_fast.lib)
 TILE_VIEW_FILES := $(TILE_VIEWS)/pfp_tile.lef $(TILE_LIBS)
 TILE_HANDOFF := $(TILE_VIEW_FILES) $(addprefix $(TILE_VIEWS)/, pfp_tile.v pfp_tile.spef pfp_tile.sdc pfp_tile.gds)
 TILE_VIEW_RUN = TILE_VIEWS=$(TILE_VIEWS) TILE_DATABASE=$(TILE_VIEW_DATABASE) TILE_SPEF=$(TILE_VIEW_SPEF) \
   TILE_SDC=constraints/pfp_tile/func.sdc FLOW_HOME=$(FLOW_HOME) $(OPENROAD)
 
-$(eval $(call stamp,tile_views,$(STAMPS)/tile_final.md5 constraints/pfp_tile/func.sdc flow/pfp_top/tile_abstract.tcl))
+$(eval $(call stamp,tile_views,$(TILE_VIEW_STAMP) constraints/pfp_tile/func.sdc flow/pfp_top/tile_abstract.tcl,$(TILE_VIEW_STAGE)))
 
 .PHONY: tile-views
 tile-views: $(TILE_HANDOFF)
 
-$(TILE_VIEWS)/pfp_tile_%.lib: $(TILE_RESULTS)/6_final.gds $(STAMPS)/tile_views.md5
+$(TILE_VIEWS)/pfp_tile_%.lib: $(TILE_VIEW_INPUT) $(STAMPS)/tile_views.md5
 	mkdir -p $(TILE_VIEWS)
 	ABSTRACT_CORNER=$* $(TILE_VIEW_RUN) -log $(TILE_VIEWS)/abstract_$*.log flow/pfp_top/tile_abstract.tcl
 
