@@ -118,7 +118,7 @@ recorded in ``runs/``.
        and an early grid estimate on the placed top.
      - Top IR estimate on the placed floorplan with the macro powers and
        estimated cell power, then the sign-off IR check at each level.
-     - open: the first estimate on the placed top reads 4.16% (VSS) and 3.49% (VDD) against the 2.0% share
+     - open: the first estimate on the placed top reads 4.16% (VSS) and 3.49% (VDD) against the 2.0% share; the shift load on the placed top reads 1.80% (VSS, estimate); the top's sign-off drop has not been run
    * - R9
      - The spine's trunk signals need about 42 um, not 30 um. The tile's logic
        needs 46 by 115 um at 54%, not 43 by 108 um, and the outline grows to
@@ -132,7 +132,7 @@ recorded in ``runs/``.
      - Tile synthesis and placement at 54%. Top global route with the tile
        abstracts, reading the spine's overflow. The floorplan check measuring
        every gap between tiles.
-     - partly closed: tile placed at 53.7%, spine 42.2 um, gaps 4.06 um; global route of the placed top has no overflow
+     - passed: tile placed at 53.7% and routed clean (``tile-route-1``), spine 42.2 um, gaps 4.06 um; the top's global route after its clock tree, with the routed tile's abstract, has no overflow (``top-cts-1``)
    * - R10
      - The 1,104 SRAM input pins each need about 34 ps more delay at FF, about
        three buffers a pin (3,300 cells, 241 um\ :sup:`2`). With the shift hold
@@ -144,7 +144,7 @@ recorded in ``runs/``.
        shared write bus.
      - Top clock tree and hold repair, with the hold-buffer area script at
        each level.
-     - open: no clock tree yet
+     - open: the banks are clocked 60 ps ahead of the registers through their own buffers (``top-cts-1``), but the top's tree has 664 ps of skew and took 10,256 hold buffers, whose share of cell area is not measured yet
    * - R11
      - A SystemVerilog package (``rtl/pfp_pkg.sv``) breaks the requirement that
        the RTL is Verilog that a plain Verilog reader accepts.

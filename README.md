@@ -10,65 +10,69 @@ built in ASAP7 at 1.125 GHz as two levels: the shot tile `pfp_tile`, hardened
 and placed eight times, and the top `pfp_top` with eight tableau SRAMs and two
 snapshot SRAMs.
 
-<img src="runs/pictures/pfp_top_placed_small.png" alt="placed pfp_top" height="300"> <img src="runs/pictures/pfp_tile_placed_small.png" alt="placed pfp_tile" height="300">
+<img src="runs/pictures/pfp_top_placed_small.png" alt="placed pfp_top" height="300"> <img src="runs/pictures/pfp_tile_routed_small.png" alt="routed pfp_tile" height="300">
 
-The placed top (left, M7 to M9 hidden) and the placed tile (right).
+The placed top (left, M7 to M9 hidden) and the routed tile (right).
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, model, constraints and the
-flow through placement are in place at both levels; clock trees, routing,
-GDS and the whole sign-off run are not done yet.
+The design is **not signed off**. The tile is routed and passes its whole
+sign-off run (`SIGNOFF PASS`, run `tile-route-1`). The top has its clock
+tree and is being routed, and its whole sign-off run has not been made yet.
+The RTL is frozen at commit `c8b990b`.
 
-Figures below come from commit `64afd2e` unless a row says otherwise. The
-function rows are from `make ci-function-pfp_top` and `ci-function-pfp_tile`
-on a clean clone of that commit; the layout rows are from the placement runs
-recorded in `runs/`. The clean CI run of commit `940b4ef` (`make ci`, 30.5
-minutes, CI PASS) reproduced both levels' placement figures exactly.
+Tile figures come from the sign-off run of commit `0d7a91f` recorded in
+`runs/tile-route-1.rst` and `runs/signoff.csv`. Top figures come from the
+top's flow on commit `cba823d` (`runs/top-cts-1.rst`). Function figures
+come from the sign-off function checks of both levels on the same commits.
 
 | target (specification) | measured | run |
 |---|---|---|
 | one layer per 32 cycles | `layer_cycles` 32 | bench, sustained run |
 | first correction word within 11 core cycles | `first_word_latency` 7 | bench, sustained run |
-| tile about 21,000 cells | 20,516 cells at `SHOTS_PER_TILE` = 8 | `runs/tile-synth-1.rst` |
-| top about 10,000 own cells | 20,114 cells with the 18 macros | `runs/top-place-1.rst` (open) |
-| 888.8 ps at SS, tile | placed WNS +81.9 ps, TNS 0, ideal clocks | `runs/tile-place-1.rst` |
-| 888.8 ps at SS, top | placed WNS +27.1 ps, TNS 0, ideal clocks | `runs/top-place-1.rst` |
-| tile utilization 54% | 53.7% | `runs/tile-place-1.rst` |
-| gaps between tiles at most 10 um | 4.06 um | `runs/top-place-1.rst` |
-| SLVT at most 28% of cells | tile 0%, top 0% (before the clock tree) | placement runs |
-| static IR, tile share 0.4% | not measured in a committed run | open |
-| static IR, top share 2.0% | 4.16% estimate (VSS) | `runs/top-place-1.rst` (open) |
-| hold buffers under 8% of cell area | not measured (no clock tree) | open |
-| setup and hold in every mode, SS and FF | not run (no routed layout) | open |
-| mutants caught | top 3 survivors, tile 1, both within the bars | `runs/function-2.rst` (commit `835a00e`) |
+| tile about 21,000 cells | 20,516 synthesized, 19,464 logic cells routed | `tile-route-1` |
+| top about 10,000 own cells | 20,114 cells with the 18 macros | `top-place-1` (open) |
+| 888.8 ps at SS, tile, every mode | setup +33.4 ps, hold +8.4 ps at FF | `tile-route-1` |
+| 888.8 ps at SS, top | after the tree: setup -260.6 ps at the tile pins, 4,106 endpoints failing, hold met in the flow | `top-cts-1` (open) |
+| tile utilization 54% | 53.7% placed, 58.2% routed with the tree and hold buffers | `tile-place-1`, `tile-route-1` |
+| gaps between tiles at most 10 um | 4.06 um | `top-check` on the placed top |
+| SLVT at most 28% of cells | tile 0.42%; top 1 cell of 24,886 placed | `checks/slvt_share.tcl` |
+| static IR, tile share 0.4% | 0.231% VDD, 0.221% VSS (workload); shift 0.035% (estimate) | `tile-route-1`, `checks/shift_ir.tcl` |
+| static IR, top share 2.0% | shift load 1.80% VSS on the placed top (estimate) | `checks/shift_ir.tcl` (open) |
+| hold buffers under 8% of cell area | tile 3.81%; top 10,256 hold buffers after the tree, not yet measured | `checks/hold_buffer_area.tcl` (top open) |
+| coverage 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
+| mutants caught | tile 30 of 30; top 3 survivors, within the bars | sign-off mutants |
 
 What is closed:
 
-- Specification (`doc/specification.rst`), interface (`doc/interface.rst`),
-  integration notes and the review table (`doc/design_review.rst`).
+- Specification, interface, integration notes and the review table (`doc/`).
 - Reference model with the twirl statistics (`model/`).
-- RTL of both levels, with `SHOTS_PER_TILE` set to 8 from the first synthesis.
-- Self-checking testbench of nine runs, written from the specification, and
-  the four-state reset check (`tests/xcheck/run.sh`).
-- `signoff run --only lock,design,bench,mutants` passes at both levels, and
-  `signoff run --early` passes on both placed databases.
-- Both levels placed at 888.8 ps with scan flops, clock gates, 5% derates and
-  uncertainty in.
+- RTL of both levels, frozen at `c8b990b`.
+- Self-checking top testbench of nine runs and a tile bench of four runs,
+  written from the specification; coverage 100% at both levels.
+- The tile: routed, GDS, hand-off views (`make tile-views`: LEF, Liberty at
+  SS, TT and FF written one corner a session, netlist, SPEF, SDC, GDS), and
+  `SIGNOFF PASS` in `func`, `shift` and `capture`.
+- The own checks (`make own-checks`): SLVT share, hold-buffer area,
+  shift-load drop, flat timing, tile utilization, tile gaps and the
+  four-state reset check, each seen to fail once on a bad input.
+- Clock crossings listed for the top; `crossings` and `structure` pass on the
+  placed top.
 
 What is open:
 
-- Clock trees, routing, GDS, hand-off views and the whole sign-off run in
-  every mode.
-- The top's IR estimate is twice its share, and the top's own cell count is
-  twice the specification's estimate.
-- Scan chains are stitched at placement (tile 4 of 881 to 882 flops, top 7 of
-  834 to 835 flops), but the chain description, lockup latches and the shift
-  simulation do not exist yet.
-- Coverage, gate-level simulation and flat timing have not been run.
-- Four mutant survivors (`runs/function-2.rst`) have no better test yet.
+- The top's routing, GDS and whole sign-off run. The top's clock tree has
+  latencies up to 1.2 ns and 660 ps of skew between the taps and the tiles,
+  because placement buffered the clock muxes' long output nets as data and
+  the tree builder did not balance the branches. Setup misses by up to
+  261 ps at the tile pins.
+- Flat timing, the shift simulation and the shift-load drop on routed
+  netlists of both levels.
+- The top's own cell count is twice the specification's estimate, and its
+  first drop estimate on the placed top was twice its share.
+- Three mutant survivors at the top (`runs/function-2.rst`).
 
-`signoff/pending` lists the open items that a sign-off run would report.
+`signoff/pending` lists the open items with their figures.
 
 Known weaknesses, found by reading the results and the RTL, not yet acted on:
 
@@ -76,20 +80,19 @@ Known weaknesses, found by reading the results and the RTL, not yet acted on:
   empty, because the placer pulls cells toward the pin edge.
 - At the top, the slot muxes and head registers of the right-hand bank pairs
   drift into the spine, since no region holds them in their channel.
-- The tile views used by the top come from the tile before its clock tree.
+- The top's SRAM clock pins hang from the root of their tree through chains
+  of 8 to 22 BUFx4, because the search for a tree net arriving below the
+  target found none on the core clock.
 - The tile's chain order ignores where the scan ports are, so chain-end wires
   can reach about 60 um.
-- The tile's power grid has M5 and M6 straps at a 5.4 um pitch; its own drop
-  has not been measured in a committed run.
 - The test clock muxes are plain logic (ASAP7 has no clock mux cell), so the
   clock trees pass through AO21 gates.
 - For up to six `clk_rd` edges after `rst_core_n` falls, the snapshot port
   still takes reads and a release of the discarded snapshot, until the cleared
   full flag has crossed. A `reg_req` still high when `rst_reg_n` ends is taken
   as a new request, so the host must drop it during that reset.
-- Under Verilator with the kit's cell Verilog models, two builds of the bench
-  answered one register read a `clk_reg` cycle apart. The sign-off bench uses
-  its own cell models and is not affected.
+- Mutant 91 of the tile is caught only by the tile bench, which does not
+  count at a release.
 
 ## Tools
 
@@ -102,11 +105,14 @@ ImageMagick (`magick`, for the small pictures) and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 30 minutes): model tests, four-state check, Verilog 2005 read check, lock, design, bench and mutants at both levels, both levels through placement with their floorplan checks, the tile's constraint check and the early sign-off runs |
-| `make tile-synth tile-floorplan tile-place tile-check` | tile stages and its floorplan check |
-| `make top-synth top-floorplan top-place top-check top-ir` | top stages, floorplan check and the first IR estimate |
+| `make ci` | the test command (about 35 minutes): model tests, four-state check, Verilog 2005 read check, lock, design, bench, mutants and coverage at both levels, both levels through placement with their floorplan checks, the tile's constraint check and the early sign-off runs |
+| `make tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final` | tile stages to GDS |
+| `make tile-views` | the tile's hand-off views in `build/pfp_top/tile/` |
+| `make top-synth top-floorplan top-place top-cts top-grt top-route top-final` | top stages to GDS |
+| `make tile-check top-check top-ir top-bumps` | floorplan checks, the first IR estimate and the bump feed points |
+| `make own-checks` | the project's own checks on the final databases |
+| `make signoff` | both levels to GDS, both whole sign-off runs and the own checks (hours, outside CI) |
 | `make tile-picture top-picture` | layout pictures in `runs/pictures/` |
-| `signoff run signoff/pfp_tile.toml` | sign-off of the tile, then `signoff/pfp_top.toml` for the top |
 
 Build results go to `build/`, which is not part of the repository. Each stage
 restarts only when the content of its inputs changes.
@@ -117,9 +123,11 @@ restarts only when the content of its inputs changes.
 |---|---|
 | `rtl/` | Verilog RTL, one module per file, `pfp_params.vh` |
 | `sim/` | simulation models of the two SRAM macros |
-| `tb/` | top-level testbench |
+| `tb/` | top-level testbench and the tile bench |
 | `model/` | Python reference model, twirl statistics, vector generator |
-| `tests/` | model vectors (`cases/`), four-state check (`xcheck/`), planted faults (`faults/`) |
+| `tests/` | model vectors (`cases/`), four-state check (`xcheck/`), shift simulation (`shift/`), planted faults (`faults/`) |
+| `checks/` | own checks: SLVT share, hold-buffer area, shift-load drop, flat timing |
+| `scan/` | chain descriptions, generated |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configurations and Tcl hooks by level |
 | `signoff/` | sign-off configurations, locked limits, pending list |
