@@ -21,7 +21,7 @@ SHIFT_VCD_SCOPES_pfp_top ?= shift_bench.dut
 # The floorplan checks hold the tile's utilization at placement, where the
 # core is sized, and the gaps between the tiles.
 own-checks: $(foreach level,$(CHECK_LEVELS),slvt-$(level) hold-$(level) shift-ir-$(level)) \
-  tile-check top-check flat-timing ci-xcheck
+  tile-check top-check flat-timing ci-xcheck shift-tile shift-top
 
 $(addprefix slvt-,$(CHECK_LEVELS)): slvt-%: tile-final top-final
 	mkdir -p $(CHECKS)
@@ -45,3 +45,30 @@ $(addprefix shift-ir-,$(CHECK_LEVELS)): shift-ir-%: tile-final top-final
 	  CHECK_TILE_POWER=$(CHECKS)/pfp_tile_shift_power.txt CHECK_BUMPS=signoff/pfp_top.bumps.toml \
 	  CHECK_OUT=$(CHECKS)/shift_ir/$* SHIFT_VCD='$(SHIFT_VCD)' SHIFT_VCD_SCOPES='$(SHIFT_VCD_SCOPES_$*)' \
 	  $(CHECK_RUN) -log $(CHECKS)/shift_ir_$*.log checks/shift_ir.tcl
+
+# CHAIN DESCRIPTIONS
+# Committed files, generated from each level's placed database, where the
+# chains are stitched.
+CHAIN_RUN = FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads 4
+
+.PHONY: chains
+chains: $(TILE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
+	CHAIN_DATABASE=$(TILE_RESULTS)/3_place.odb CHAIN_DESCRIPTION=scan/pfp_tile_chains.txt CHAIN_CLOCKS=clk \
+	  $(CHAIN_RUN) flow/common/chain_description.tcl
+	CHAIN_DATABASE=$(TOP_RESULTS)/3_place.odb CHAIN_DESCRIPTION=scan/pfp_top_chains.txt \
+	  CHAIN_TILE_DESCRIPTION=scan/pfp_tile_chains.txt CHAIN_CLOCKS="clk_scan0 clk_scan1 clk_scan2 clk_scan3" \
+	  $(CHAIN_RUN) flow/common/chain_description.tcl
+
+# SHIFT SIMULATION
+# A flush of random patterns through every chain of the routed netlists,
+# with the four scan clocks staggered 2.5 ns apart. The top's run takes about
+# an hour and a quarter.
+SHIFT_ROUTED = SHIFT_TILE_DATABASE=$(TILE_RESULTS)/6_final.odb SHIFT_TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+  SHIFT_TOP_DATABASE=$(TOP_RESULTS)/6_final.odb SHIFT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef
+
+.PHONY: shift-tile shift-top
+shift-tile: tile-final
+	$(SHIFT_ROUTED) tests/shift/run.sh tile
+
+shift-top: tile-final top-final
+	$(SHIFT_ROUTED) tests/shift/run.sh top
