@@ -25,6 +25,8 @@ Tile figures come from the sign-off run of commit `0d7a91f` recorded in
 `runs/tile-route-1.rst` and `runs/signoff.csv`. Top figures come from the
 top's flow on commit `cba823d` (`runs/top-cts-1.rst`). Function figures
 come from the sign-off function checks of both levels on the same commits.
+A clean clone of commit `365fa17` passed `make ci` with an empty home
+folder in 31.2 minutes.
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -42,6 +44,7 @@ come from the sign-off function checks of both levels on the same commits.
 | hold buffers under 8% of cell area | tile 3.81%; top 10,256 hold buffers after the tree, not yet measured | `checks/hold_buffer_area.tcl` (top open) |
 | coverage 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 | mutants caught | tile 30 of 30; top 3 survivors, within the bars | sign-off mutants |
+| shift with the real stagger, every chain | routed tile 4 chains, 3,597 bits; placed top 39 chains, 35,400 bits | `tests/shift/run.sh` |
 
 What is closed:
 
@@ -54,8 +57,11 @@ What is closed:
   SS, TT and FF written one corner a session, netlist, SPEF, SDC, GDS), and
   `SIGNOFF PASS` in `func`, `shift` and `capture`.
 - The own checks (`make own-checks`): SLVT share, hold-buffer area,
-  shift-load drop, flat timing, tile utilization, tile gaps and the
-  four-state reset check, each seen to fail once on a bad input.
+  shift-load drop, flat timing, tile utilization, tile gaps, the four-state
+  reset check and the shift simulation, each seen to fail once on a bad
+  input.
+- Chain descriptions in `scan/` (`make chains`): no chain crosses a phase,
+  so no lockup latch is placed.
 - Clock crossings listed for the top; `crossings` and `structure` pass on the
   placed top.
 
@@ -66,8 +72,8 @@ What is open:
   because placement buffered the clock muxes' long output nets as data and
   the tree builder did not balance the branches. Setup misses by up to
   261 ps at the tile pins.
-- Flat timing, the shift simulation and the shift-load drop on routed
-  netlists of both levels.
+- Flat timing, the shift simulation and the shift-load drop on the routed
+  top (the shift simulation passes on the routed tile).
 - The top's own cell count is twice the specification's estimate, and its
   first drop estimate on the placed top was twice its share.
 - Three mutant survivors at the top (`runs/function-2.rst`).
