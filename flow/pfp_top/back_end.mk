@@ -16,9 +16,3 @@ export SKIP_REPORT_METRICS = 1
 # The platform gives M8 and M9 no resistance, which stops the final drop
 # analysis.
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
-
-# GLOBAL ROUTE
-# Repair at global route is left out on this pass: with some 4,000 setup
-# endpoints still failing after the tree, it would take longer than the
-# route itself, and the misses are judged at sign-off instead.
-export SKIP_INCREMENTAL_REPAIR = 1

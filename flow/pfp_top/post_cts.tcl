@@ -1,3 +1,6 @@
+# The tree as built, for work on the balancing below
+orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
+
 # PORT BUDGETS
 # The port delays count from the registers' mean clock arrival, which exists
 # only once the tree is built. The flow's SDC is read again for that.
@@ -59,9 +62,9 @@ proc latest {iterms} {
 # database directly, since insert_buffer crashes on a load inside a module.
 set ::balance_buffers 0
 
-proc add_buffer {iterms} {
+proc add_buffer {iterms {cell BUFx4_ASAP7_75t_L} {place ""}} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set master [[ord::get_db] findMaster $cell]
   set driver_net [[lindex $iterms 0] getNet]
   set name clock_balance_[incr ::balance_buffers]
   set buffer [odb::dbInst_create $block $master $name]
@@ -75,7 +78,11 @@ proc add_buffer {iterms} {
 
   [$buffer findITerm A] connect $driver_net
   [$buffer findITerm Y] connect $net
-  lassign [location [lindex $iterms 0]] x y
+  if {$place eq ""} {
+    set place [location [lindex $iterms 0]]
+  }
+
+  lassign $place x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
@@ -102,7 +109,11 @@ proc delay_to {iterms target} {
   return $count
 }
 
-# Outputs of the tree's buffers below a clock net
+# Outputs of the tree's buffers below a clock net. The tree builder's own
+# buffers, the wire buffers of its root nets and the delay buffers that it
+# adds for balance are all followed. Clock gates are not, since an SRAM must
+# not hang from a gated branch, and neither are the balance buffers that
+# this script makes.
 proc tree_of {root_net} {
   set found {}
   set pending [list $root_net]
@@ -113,7 +124,8 @@ proc tree_of {root_net} {
 
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match clk* [$inst getName]]} {
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] \
+        || [string match clock_balance_* [$inst getName]]} {
         continue
       }
 
@@ -130,24 +142,19 @@ proc tree_of {root_net} {
 }
 
 # MEAN ARRIVALS
-# Each domain's registers, and the registers of each tap, tiles and SRAMs
-# left out
-set means {}
+# Each domain's registers, tiles and SRAMs left out
+proc register_means {} {
+  set means {}
 
-foreach clock {clk_core clk_rd clk_reg} {
-  dict set means $clock [mean_clock_arrival $clock slow]
-  puts [format "Mean register clock arrival %s %.1f ps" $clock [dict get $means $clock]]
-}
-
-set tap_arrivals {}
-
-dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-  dict for {pin corners} $pins {
-    if {[regexp {^u_tap([0-3])/} [get_full_name $pin] -> pair] && [dict exists $corners slow]} {
-      dict lappend tap_arrivals $pair [expr {[dict get $corners slow] * 1e12}]
-    }
+  foreach clock {clk_core clk_rd clk_reg} {
+    dict set means $clock [mean_clock_arrival $clock slow]
+    puts [format "Mean register clock arrival %s %.1f ps" $clock [dict get $means $clock]]
   }
+
+  return $means
 }
+
+set means [register_means]
 
 # SRAM CLOCK PINS
 # Each SRAM clock pin goes back onto the tree of its own net, through a
@@ -172,9 +179,10 @@ foreach entry $::sram_clock_pins {
   set best ""
   set best_score 1e9
 
+  # The own buffer and its wire take about 30 ps of the gap
   foreach driver [tree_of $root] {
     set arrival [slow_arrival [iterm_pin $driver]]
-    if {$arrival eq "" || $arrival > $target - 20.0} {
+    if {$arrival eq "" || $arrival > $target - 50.0} {
       continue
     }
 
@@ -191,6 +199,11 @@ foreach entry $::sram_clock_pins {
 
   set tree_net [expr {$best eq "" ? $root : [$best getNet]}]
   $iterm connect $tree_net
+
+  if {$best ne ""} {
+    add_buffer [list $iterm] BUFx12_ASAP7_75t_L [location $best]
+  }
+
   estimate_parasitics -placement
   set buffers [delay_to [list $iterm] $target]
   puts [format "%s/%s from %s with %d buffers, arrival %.1f ps against %.1f" [[$iterm getInst] getName] \
@@ -201,7 +214,19 @@ foreach entry $::sram_clock_pins {
 # A tile's registers see its clock pin plus the tile's own insertion delay.
 # Each tile's clock pin is delayed with buffers until that sum comes within
 # 15 ps of the mean arrival at its pair's tap, which launches the rows into
-# the tiles. A tile pin that is already late is left and reported.
+# the tiles. A tile pin that is already late is left and reported. The
+# SRAM pins load the register tree, so the taps are measured after them.
+register_means
+set tap_arrivals {}
+
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  dict for {pin corners} $pins {
+    if {[regexp {^u_tap([0-3])/} [get_full_name $pin] -> pair] && [dict exists $corners slow]} {
+      dict lappend tap_arrivals $pair [expr {[dict get $corners slow] * 1e12}]
+    }
+  }
+}
+
 set source [open $::env(TILE_LATENCY)]
 set tile_latency [string trim [read $source]]
 close $source
