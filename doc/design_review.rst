@@ -144,7 +144,7 @@ recorded in ``runs/``.
        shared write bus.
      - Top clock tree and hold repair, with the hold-buffer area script at
        each level.
-     - open: the banks are clocked 60 ps ahead of the registers through their own buffers (``top-cts-1``), but the top's tree has 664 ps of skew and took 10,256 hold buffers, whose share of cell area is not measured yet
+     - open: the banks are clocked 60 ps ahead of the registers within 33 ps, each through a BUFx12 of its own from the register tree (``top-cts-2``); the top took 10,500 hold buffers after its tree and global route, whose share of cell area is not measured on a final database yet
    * - R11
      - A SystemVerilog package (``rtl/pfp_pkg.sv``) breaks the requirement that
        the RTL is Verilog that a plain Verilog reader accepts.

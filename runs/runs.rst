@@ -20,11 +20,13 @@ run                        commit    stage reached  WNS (ps)   TNS     hold     
 ``function-2``             835a00e   bench          n/a        n/a     n/a       n/a       n/a    n/a
 ``tile-route-1``           0d7a91f   sign-off PASS  +33.4      0       +8.4      0         0      3,268 um2
 ``top-cts-1``              cba823d   clock tree     -260.6     n/a     met (b)   0         n/a    n/a
+``top-cts-2`` (d)          517085c   global route   -87.0      -17548  met (b)   0         n/a    n/a
 =========================  ========  =============  =========  ======  ========  ========  =====  ===========
 
 The top's cell area leaves out the 18 macros. (b) hold as repaired by the
 flow, with placement parasitics; overflow of ``top-cts-1`` is from the global
-route that followed. Runs (a) and (b) of the top
+route that followed. (d) setup of ``top-cts-2`` in a session with
+``func.sdc`` alone at SS and global-route parasitics. Runs (a) and (b) of the top
 differ from (c) only in the top's SDC and synthesis settings, which are
 described in ``top-place-1.rst``. The clean CI run of commit ``940b4ef`` gave
 the same figures as ``tile-place-1`` and ``top-place-1`` (c).

@@ -87,3 +87,32 @@ Still open
 - The tap registers of one pair spread over up to 190 ps (gated slot
   registers against the ungated control), and each tile's clock pin can
   follow only their mean, so ``u_tile7/batch_start`` misses by 50 ps.
+
+Tree-stage trials for the next tree
+-----------------------------------
+
+Trials of the tree builder's options on the same placed database, judged
+at the tree stage only (SS, placement parasitics, ``func.sdc``, no repair,
+no route), with scratch scripts that are not part of the repository:
+
+=============================================  ========  ========  ========  =============
+options added to the flow's                     mean      max       buffers   WNS, TNS
+=============================================  ========  ========  ========  =============
+none (as this run)                              680 ps    815 ps    1,040     -72.7, -13,929
+macro clusters of 2 within 20 um                674 ps    820 ps    1,062     -77.8, -418
+and sink clusters of 10 within 20 um            670 ps    818 ps    949       -76.5, -716
+and ``-num_static_layers 4``                    668 ps    775 ps    948       -29.8, -92
+and ``-distance_between_buffers 100``,
+``-dont_use_dummy_load``                        657 ps    759 ps    835       -7.3, -35.9
+=============================================  ========  ========  ========  =============
+
+The macro clusters keep each tap's four clock gates close together, and the
+static layers take the ungated tap registers off the long H-tree leaves.
+None of the options brings the mean much below 650 ps, because the tree
+builder pads every branch to the slowest: the pair-3 tiles at the south end
+(seven wire buffers from the muxes at the north edge, then the tile's own
+222.7 ps) and the pulse merge's leaves at the north, which reach the root in
+the middle of the die and come back. Estimating the clock wires as M7
+instead of M5 read about 60 ps less on the same trees. With the last set of
+options the pair-3 tiles come out 38 ps late against their tap, which the
+balancing script cannot correct since it only adds delay.

@@ -17,13 +17,14 @@ The placed top (left, M7 to M9 hidden) and the routed tile (right).
 ## Status
 
 The design is **not signed off**. The tile is routed and passes its whole
-sign-off run (`SIGNOFF PASS`, run `tile-route-1`). The top has its clock
-tree and is being routed, and its whole sign-off run has not been made yet.
-The RTL is frozen at commit `c8b990b`.
+sign-off run (`SIGNOFF PASS`, run `tile-route-1`). The top has its second
+clock tree (`top-cts-2`) and has been through global and detailed routing;
+its whole sign-off run has not been made yet. The RTL is frozen at commit
+`c8b990b`.
 
 Tile figures come from the sign-off run of commit `0d7a91f` recorded in
-`runs/tile-route-1.rst` and `runs/signoff.csv`. Top figures come from the
-top's flow on commit `cba823d` (`runs/top-cts-1.rst`). Function figures
+`runs/tile-route-1.rst` and `runs/signoff.csv`. Top timing figures come from
+the top's flow on commit `517085c` (`runs/top-cts-2.rst`). Function figures
 come from the sign-off function checks of both levels on the same commits.
 A clean clone of commit `365fa17` passed `make ci` with an empty home
 folder in 31.2 minutes.
@@ -35,13 +36,13 @@ folder in 31.2 minutes.
 | tile about 21,000 cells | 20,516 synthesized, 19,464 logic cells routed | `tile-route-1` |
 | top about 10,000 own cells | 20,114 cells with the 18 macros | `top-place-1` (open) |
 | 888.8 ps at SS, tile, every mode | setup +33.4 ps, hold +8.4 ps at FF | `tile-route-1` |
-| 888.8 ps at SS, top | after the tree: setup -260.6 ps at the tile pins, 4,106 endpoints failing, hold met in the flow | `top-cts-1` (open) |
+| 888.8 ps at SS, top | at global route in a `func.sdc` session: setup -87.0 ps (TNS -17.5 ns) at the pulse merge from `corr_ready`, -50.7 ps at a tile pin; hold met in the flow | `top-cts-2` (open) |
 | tile utilization 54% | 53.7% placed, 58.2% routed with the tree and hold buffers | `tile-place-1`, `tile-route-1` |
 | gaps between tiles at most 10 um | 4.06 um | `top-check` on the placed top |
 | SLVT at most 28% of cells | tile 0.42%; top 1 cell of 24,886 placed | `checks/slvt_share.tcl` |
 | static IR, tile share 0.4% | 0.231% VDD, 0.221% VSS (workload); shift 0.035% (estimate) | `tile-route-1`, `checks/shift_ir.tcl` |
 | static IR, top share 2.0% | shift load 1.80% VSS on the placed top (estimate) | `checks/shift_ir.tcl` (open) |
-| hold buffers under 8% of cell area | tile 3.81%; top 10,256 hold buffers after the tree, not yet measured | `checks/hold_buffer_area.tcl` (top open) |
+| hold buffers under 8% of cell area | tile 3.81%; top 10,500 hold buffers after the tree and global route, not yet measured | `checks/hold_buffer_area.tcl` (top open) |
 | coverage 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 | mutants caught | tile 30 of 30; top 3 survivors, within the bars | sign-off mutants |
 | shift with the real stagger, every chain | routed tile 4 chains, 3,597 bits; placed top 39 chains, 35,400 bits | `tests/shift/run.sh` |
@@ -67,11 +68,12 @@ What is closed:
 
 What is open:
 
-- The top's routing, GDS and whole sign-off run. The top's clock tree has
-  latencies up to 1.2 ns and 660 ps of skew between the taps and the tiles,
-  because placement buffered the clock muxes' long output nets as data and
-  the tree builder did not balance the branches. Setup misses by up to
-  261 ps at the tile pins.
+- The top's GDS and whole sign-off run. The top's registers have about
+  680 ps of clock latency, whose 5% derates cost about 70 ps on the port
+  and tile paths, so setup misses by up to 87 ps at the pulse merge
+  (`runs/top-cts-2.rst`). Detailed routing leaves about 110 M6 spacing
+  violations where the top's wires reach the east-edge pins of the left
+  column's tiles, next to the ends of the tiles' M6 supply straps.
 - Flat timing, the shift simulation and the shift-load drop on the routed
   top (the shift simulation passes on the routed tile).
 - The top's own cell count is twice the specification's estimate, and its
@@ -86,9 +88,8 @@ Known weaknesses, found by reading the results and the RTL, not yet acted on:
   empty, because the placer pulls cells toward the pin edge.
 - At the top, the slot muxes and head registers of the right-hand bank pairs
   drift into the spine, since no region holds them in their channel.
-- The top's SRAM clock pins hang from the root of their tree through chains
-  of 8 to 22 BUFx4, because the search for a tree net arriving below the
-  target found none on the core clock.
+- The snapshot macros' write clocks arrive 50 to 80 ps after the
+  registers' mean, because the tree nets early enough were far from them.
 - The tile's chain order ignores where the scan ports are, so chain-end wires
   can reach about 60 um.
 - The test clock muxes are plain logic (ASAP7 has no clock mux cell), so the
