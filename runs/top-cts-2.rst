@@ -88,6 +88,28 @@ Still open
   registers against the ungated control), and each tile's clock pin can
   follow only their mean, so ``u_tile7/batch_start`` misses by 50 ps.
 
+Detailed routing
+----------------
+
+Detailed routing ran from the global route on 12 threads (``make top-route
+NUM_CORES=12``). The first pass took 23 minutes, against 49 on 8 threads for
+``top-cts-1``'s database. From the sixth iteration on, about 110 violations
+stayed, all on M6 and all against VDD::
+
+  [INFO DRT-0199]   Number of violations = 110.
+  Viol/Layer          M6
+  Metal Spacing       26
+  Short               59
+  eolKeepOut          25
+
+Every one lies at x = 52.244 um, the east end of the M6 supply straps of
+the left column's tiles, which stop 1.08 um short of the tile's pin edge,
+and the other shape is a net that ends on one of the tile's M6 pins
+(``pair_row_data``, ``readout_data``, ``pair_seed``). The mirrored right
+column shows none. The router cannot move the strap ends, so more
+iterations do not help. Either the tile's straps are pulled back further
+from the pin edge, or the top keeps its M6 wires clear of the strap ends.
+
 Tree-stage trials for the next tree
 -----------------------------------
 
