@@ -26,8 +26,8 @@ Tile figures come from the sign-off run of commit `0d7a91f` recorded in
 `runs/tile-route-1.rst` and `runs/signoff.csv`. Top timing figures come from
 the top's flow on commit `517085c` (`runs/top-cts-2.rst`). Function figures
 come from the sign-off function checks of both levels on the same commits.
-A clean clone of commit `365fa17` passed `make ci` with an empty home
-folder in 31.2 minutes.
+A clean clone of commit `8fd9580` passed `make ci` with an empty home
+folder in 29 minutes, beside the top's detailed routing.
 
 | target (specification) | measured | run |
 |---|---|---|
