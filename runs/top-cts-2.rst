@@ -107,7 +107,14 @@ the left column's tiles, which stop 1.08 um short of the tile's pin edge,
 and the other shape is a net that ends on one of the tile's M6 pins
 (``pair_row_data``, ``readout_data``, ``pair_seed``). The mirrored right
 column shows none. The router cannot move the strap ends, so more
-iterations do not help. Either the tile's straps are pulled back further
+iterations do not help: the route ended after its 64 iterations (5 h 9 min
+under the load of a CI run beside it, 934,710 um of wire) with 116
+violations::
+
+  [INFO DRT-0199]   Number of violations = 116.
+
+The fill and the routed database (``5_route.odb``) were written; the final
+stage and GDS were not run. Either the tile's straps are pulled back further
 from the pin edge, or the top keeps its M6 wires clear of the strap ends.
 
 Tree-stage trials for the next tree
