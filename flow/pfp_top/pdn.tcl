@@ -38,7 +38,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # TILES
 # Each tile's own grid ends in M6 straps, which are its supply pins.
-define_pdn_grid -name tile -voltage_domains CORE -macro -cells pfp_tile
+# The halo stops the spine's M6 straps short of the tile edges. Without it
+# they ended 0.1 um from the left column's pins, and the router could not
+# reach those pins past the strap ends without an M6 spacing error.
+define_pdn_grid -name tile -voltage_domains CORE -macro -cells pfp_tile \
+  -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMS
