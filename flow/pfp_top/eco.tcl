@@ -2,129 +2,129 @@
 # budgets' reference register (signoff help timing), so its view of the
 # port paths differs from sign-off's. This stage repairs setup on the
 # routed top as sign-off times it: func.sdc alone at SS with extracted
-# parasitics. Only the cells that change move, and only their nets are
-# routed again.
+# parasitics. It only swaps cells to a faster threshold voltage, whose
+# layout has the same outline and pins, so the routing stays as it is.
 foreach file $::env(SLOW_LIB_FILES) {
   read_liberty $file
 }
 
 read_db $::env(ECO_INPUT)
-set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_CONSTRAINTS)/func.sdc
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The resizer needs wire values for its length limits, though the delays
+# come from the extracted parasitics.
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 # EXTRACTED PARASITICS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(ECO_OUTPUT_DIR)/5_route_before_eco.spef
+set spef $::env(ECO_OUTPUT_DIR)/5_route_eco.spef
 write_spef $spef
 read_spef $spef
 
-puts [format "Before repair: setup %.1f ps, TNS %.1f ps" \
-  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
-
-# GLOBAL ROUTE
-# The repair estimates wires from a fresh global route of every net. The
-# detailed wires stay, and only changed nets lose them below.
-remove_fillers
-source $::env(FASTROUTE_TCL)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route
-estimate_parasitics -global_routing
-
-# State of every cell and net, to find what the repair changes
-proc cell_state {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+proc report_setup {when} {
+  puts [format "%s: setup %.1f ps, TNS %.1f ps" $when \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 }
 
-proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+report_setup "Before the ECO"
+
+# THRESHOLD VOLTAGE SWAP
+# Sizing and buffering with a new global route failed: the global route
+# deleted every detailed wire, and the router's first pass then found over
+# a million violations. The ECO therefore keeps to swaps that need no
+# routing, and checks that nothing else changed.
+proc connections {inst} {
+  return [lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    list [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }]
 }
 
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [cell_state $inst]
-}
-
-set nets_before {}
-foreach net [$block getNets] {
-  dict set nets_before [$net getName] [net_pins $net]
-}
-
-# REPAIR
-# Hold buffers stay, since this session has no fast corner to show what
-# their removal would cost.
-global_route -start_incremental
-repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
-
-# Only new and resized cells are legalized. The others are locked and
-# released afterwards.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] \
-    && [dict get $cells_before $name] eq [cell_state $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+set ::routed_before 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr ::routed_before
   }
 }
 
-detailed_placement
-
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+set before {}
+set wired {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set wired [$inst getName] [connections $inst]
 }
 
-check_placement -verbose
+# The router's callbacks on a swap need its routes in the session. A new
+# global route would delete the detailed wires, so the guides of the
+# route are read instead.
+read_guides $::env(ECO_GUIDES)
+repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -match_cell_footprint -verbose
 
-# ROUTING OF THE CHANGED NETS
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] $net
-      }
+# Every change must be the same cell in another flavor, whose outline and
+# pins match, since no net is routed again.
+proc flavorless {master} {
+  return [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]
+}
+
+# The resizer sizes a few cells up even with only threshold swaps asked for.
+# Those go back to their own size, in the flavor that the resizer chose.
+set resized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set old [dict get $before [$inst getName]]
+  set new [[$inst getMaster] getName]
+  if {[flavorless $old] ne [flavorless $new]} {
+    regexp {_ASAP7_75t_(L|R|SL)$} $new flavor
+    set master [[ord::get_db] findMaster [flavorless $old]$flavor]
+    if {$master eq "NULL"} {
+      set master [[ord::get_db] findMaster $old]
     }
+
+    $inst swapMaster $master
+    incr resized
   }
 }
 
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net])} {
-    dict set changed $name $net
+puts "ECO: $resized resized cells put back to their own size"
+
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name]} {
+    utl::error FLW 951 "The ECO added $name, which has no routing."
+  }
+
+  if {[dict get $before $name] ne $master} {
+    if {[flavorless [dict get $before $name]] ne [flavorless $master]} {
+      utl::error FLW 952 "The ECO made $name a $master, which is not a flavor of [dict get $before $name]."
+    }
+
+    incr swapped
+  }
+
+  if {[dict get $wired $name] ne [connections $inst]} {
+    utl::error FLW 953 "The ECO changed the connections of $name."
   }
 }
 
-puts "ECO: [dict size $changed] nets to route again"
-
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# The detailed wires must be all there
+set wires 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr wires
   }
 }
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+if {$wires != $::routed_before} {
+  utl::error FLW 954 "[expr {$::routed_before - $wires}] nets lost their wires in the ECO."
+}
 
-# FILL AND SAVE
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+puts "ECO: $swapped cells swapped"
+report_setup "After the ECO"
+file delete $spef
 
 write_db $::env(ECO_OUTPUT_DIR)/5_route.odb
-
-# Timing of the routed result, extracted again
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
-puts [format "After repair: setup %.1f ps, TNS %.1f ps" \
-  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
-file delete $spef
