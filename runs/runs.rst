@@ -21,6 +21,7 @@ run                        commit    stage reached  WNS (ps)   TNS     hold     
 ``tile-route-1``           0d7a91f   sign-off PASS  +33.4      0       +8.4      0         0      3,268 um2
 ``top-cts-1``              cba823d   clock tree     -260.6     n/a     met (b)   0         n/a    n/a
 ``top-cts-2`` (d)          517085c   global route   -87.0      -17548  met (b)   0         n/a    n/a
+``top-route-1`` (e)        2190a7a   sign-off FAIL  -55.4      -905    -771.3    0         0      4,819 um2
 =========================  ========  =============  =========  ======  ========  ========  =====  ===========
 
 The top's cell area leaves out the 18 macros. (b) hold as repaired by the
@@ -28,5 +29,7 @@ flow, with placement parasitics; overflow of ``top-cts-1`` is from the global
 route that followed. (d) setup of ``top-cts-2`` in a session with
 ``func.sdc`` alone at SS and global-route parasitics. Runs (a) and (b) of the top
 differ from (c) only in the top's SDC and synthesis settings, which are
-described in ``top-place-1.rst``. The clean CI run of commit ``940b4ef`` gave
+described in ``top-place-1.rst``. (e) hold of ``top-route-1`` is in ``shift`` at FF, where the
+tiles' scan inputs count from an ideal clock; ``func`` misses hold at FF by
+37.5 ps. The clean CI run of commit ``940b4ef`` gave
 the same figures as ``tile-place-1`` and ``top-place-1`` (c).

@@ -102,20 +102,20 @@ stayed, all on M6 and all against VDD::
   Short               59
   eolKeepOut          25
 
-Every one lies at x = 52.244 um, the east end of the M6 supply straps of
-the left column's tiles, which stop 1.08 um short of the tile's pin edge,
-and the other shape is a net that ends on one of the tile's M6 pins
-(``pair_row_data``, ``readout_data``, ``pair_seed``). The mirrored right
-column shows none. The router cannot move the strap ends, so more
-iterations do not help: the route ended after its 64 iterations (5 h 9 min
-under the load of a CI run beside it, 934,710 um of wire) with 116
-violations::
+Every one lies at x = 52.244 um, and the other shape is a net that ends on
+one of the left column tiles' M6 pins (``pair_row_data``, ``readout_data``,
+``pair_seed``). The route ended after its 64 iterations (5 h 9 min under the
+load of a CI run beside it, 934,710 um of wire) with 116 violations::
 
   [INFO DRT-0199]   Number of violations = 116.
 
 The fill and the routed database (``5_route.odb``) were written; the final
-stage and GDS were not run. Either the tile's straps are pulled back further
-from the pin edge, or the top keeps its M6 wires clear of the strap ends.
+stage and GDS were not run. This record first put the cause at the ends of
+the tiles' own M6 straps. Reading the shapes in the database showed that
+x = 52.244 um is the west end of the top's own M6 straps in the spine, 0.1 um
+east of the left tiles' edge at 52.14 um; the router's wire to the pin and its
+M5 via sit below that strap end. The mirrored column's straps end 0.88 um
+from its tiles and show none. The fix is in ``top-route-1.rst``.
 
 Tree-stage trials for the next tree
 -----------------------------------

@@ -10,42 +10,43 @@ built in ASAP7 at 1.125 GHz as two levels: the shot tile `pfp_tile`, hardened
 and placed eight times, and the top `pfp_top` with eight tableau SRAMs and two
 snapshot SRAMs.
 
-<img src="runs/pictures/pfp_top_placed_small.png" alt="placed pfp_top" height="300"> <img src="runs/pictures/pfp_tile_routed_small.png" alt="routed pfp_tile" height="300">
+<img src="runs/pictures/pfp_top_routed_small.png" alt="routed pfp_top" height="300"> <img src="runs/pictures/pfp_tile_routed_small.png" alt="routed pfp_tile" height="300">
 
-The placed top (left, M7 to M9 hidden) and the routed tile (right).
+The routed top (left, M7 to M9 hidden) and the routed tile (right).
 
 ## Status
 
 The design is **not signed off**. The tile is routed and passes its whole
-sign-off run (`SIGNOFF PASS`, run `tile-route-1`). The top has its second
-clock tree (`top-cts-2`) and has been through global and detailed routing;
-its whole sign-off run has not been made yet. The RTL is frozen at commit
-`c8b990b`.
+sign-off run (`SIGNOFF PASS`, run `tile-route-1`). The top is routed with no
+violation, has its GDS and has been through its whole sign-off run, which
+ends in `SIGNOFF FAIL` (run `top-route-1`); its misses are listed below
+and in `signoff/pending`. The RTL is frozen at commit `c8b990b`.
 
 Tile figures come from the sign-off run of commit `0d7a91f` recorded in
-`runs/tile-route-1.rst` and `runs/signoff.csv`. Top timing figures come from
-the top's flow on commit `517085c` (`runs/top-cts-2.rst`). Function figures
-come from the sign-off function checks of both levels on the same commits.
-A clean clone of commit `8fd9580` passed `make ci` with an empty home
-folder in 29 minutes, beside the top's detailed routing.
+`runs/tile-route-1.rst` and `runs/signoff.csv`. Top figures come from the
+whole sign-off run on commit `2190a7a` of the top built by the flow of
+commit `983d77e` (`runs/top-route-1.rst`); the commits between them change
+no input of the base stages. Function figures come from the sign-off
+function checks of both levels. A clean clone of commit `2190a7a` passed
+`make ci` with an empty home folder in 25 minutes.
 
 | target (specification) | measured | run |
 |---|---|---|
 | one layer per 32 cycles | `layer_cycles` 32 | bench, sustained run |
 | first correction word within 11 core cycles | `first_word_latency` 7 | bench, sustained run |
 | tile about 21,000 cells | 20,516 synthesized, 19,464 logic cells routed | `tile-route-1` |
-| top about 10,000 own cells | 20,114 cells with the 18 macros | `top-place-1` (open) |
+| top about 10,000 own cells | 20,114 synthesized cells with the 18 macros | `top-place-1` (open) |
 | 888.8 ps at SS, tile, every mode | setup +33.4 ps, hold +8.4 ps at FF | `tile-route-1` |
-| 888.8 ps at SS, top | at global route in a `func.sdc` session: setup -87.0 ps (TNS -17.5 ns) at the pulse merge from `corr_ready`, -50.7 ps at a tile pin; hold met in the flow | `top-cts-2` (open) |
+| 888.8 ps at SS, top | setup -55.4 ps in `func` (78 endpoints, TNS -0.91 ns) at a tile pin; hold -37.5 ps at FF in `func`; in `shift`, hold -1.125 ns at the tiles' scan inputs | `top-route-1` (open) |
 | tile utilization 54% | 53.7% placed, 58.2% routed with the tree and hold buffers | `tile-place-1`, `tile-route-1` |
 | gaps between tiles at most 10 um | 4.06 um | `top-check` on the placed top |
-| SLVT at most 28% of cells | tile 0.42%; top 1 cell of 24,886 placed | `checks/slvt_share.tcl` |
+| SLVT at most 28% of cells | tile 0.42%; top 0.57% (212 of 36,888 cells) | `checks/slvt_share.tcl` |
 | static IR, tile share 0.4% | 0.231% VDD, 0.221% VSS (workload); shift 0.035% (estimate) | `tile-route-1`, `checks/shift_ir.tcl` |
-| static IR, top share 2.0% | shift load 1.80% VSS on the placed top (estimate) | `checks/shift_ir.tcl` (open) |
-| hold buffers under 8% of cell area | tile 3.81%; top 10,500 hold buffers after the tree and global route, not yet measured | `checks/hold_buffer_area.tcl` (top open) |
+| static IR, top share 2.0% | workload 2.56% VDD, 2.65% VSS; shift load 0.69% VDD, 1.81% VSS (estimates) | `top-route-1` (open), `checks/shift_ir.tcl` |
+| hold buffers under 8% of cell area | tile 3.81%; top 15.56% (10,288 hold cells, 750 of 4,818 um2) | `checks/hold_buffer_area.tcl` (top open) |
 | coverage 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 | mutants caught | tile 30 of 30; top 3 survivors, within the bars | sign-off mutants |
-| shift with the real stagger, every chain | routed tile 4 chains, 3,597 bits; placed top 39 chains, 35,400 bits | `tests/shift/run.sh` |
+| shift with the real stagger, every chain | routed tile 4 chains, 3,597 bits; placed top 39 chains, 35,400 bits; routed top not run | `tests/shift/run.sh` |
 
 What is closed:
 
@@ -68,16 +69,26 @@ What is closed:
 
 What is open:
 
-- The top's GDS and whole sign-off run. The top's registers have about
-  680 ps of clock latency, whose 5% derates cost about 70 ps on the port
-  and tile paths, so setup misses by up to 87 ps at the pulse merge
-  (`runs/top-cts-2.rst`). Detailed routing leaves about 110 M6 spacing
-  violations where the top's wires reach the east-edge pins of the left
-  column's tiles, next to the ends of the tiles' M6 supply straps.
-- Flat timing, the shift simulation and the shift-load drop on the routed
-  top (the shift simulation passes on the routed tile).
-- The top's own cell count is twice the specification's estimate, and its
-  first drop estimate on the placed top was twice its share.
+- Sign-off of the top. Its whole run (`runs/top-route-1.rst`) fails these
+  checks: setup in `func` by 55.4 ps at `u_tile7/batch_start`, whose
+  launching register hangs from a late tree leaf; hold at FF in `func` by
+  37.5 ps; in `shift`, hold at the tiles' scan inputs by 1.125 ns (no top
+  register on those chains), output hold and reset removal; slew on the
+  unbuffered `test_mode` net (2.65 ns); port-register skew (49 ps against
+  44.4) and five clock pins at 211 ps of slew; static drop 2.56% and 2.65%
+  against the 2.0% share; the gate-level bench, whose twirl assertion fires
+  before reset has acted; and the record check, since `runs/signoff.csv`
+  has no row for the top yet. DRC, LVS, routing, equivalence, crossings and
+  the levels check pass.
+- Hold buffers at the top take 15.56% of its cell area, against 8%.
+- The shift simulation and the shift-load drop from its activity on the
+  routed top (the simulation passes on the routed tile and the placed top).
+- The setup ECO on the routed top (`make top-eco`) stops on its own check,
+  because 78 nets lose their wires once the router's guides are read.
+- Flat timing across the hierarchy fails in every mode: setup -115.1 ps at
+  the tile boundary in `func`, and hold -497 ps in `shift` where the top's
+  chains pass from register-port flops into core flops.
+- The top's own cell count is twice the specification's estimate.
 - Three mutant survivors at the top (`runs/function-2.rst`).
 
 `signoff/pending` lists the open items with their figures.
@@ -116,6 +127,7 @@ ImageMagick (`magick`, for the small pictures) and Python 3 with pytest.
 | `make tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final` | tile stages to GDS |
 | `make tile-views` | the tile's hand-off views in `build/pfp_top/tile/` |
 | `make top-synth top-floorplan top-place top-cts top-grt top-route top-final` | top stages to GDS |
+| `make top-eco` | setup ECO on the routed top, in a flow variant of its own (stops on its wire check for now) |
 | `make tile-check top-check top-ir top-bumps` | floorplan checks, the first IR estimate and the bump feed points |
 | `make own-checks` | the project's own checks on the final databases |
 | `make signoff` | both levels to GDS, both whole sign-off runs and the own checks (hours, outside CI) |
