@@ -27,8 +27,8 @@ Tile figures come from the sign-off run of commit `0d7a91f` recorded in
 whole sign-off run on commit `2190a7a` of the top built by the flow of
 commit `983d77e` (`runs/top-route-1.rst`); the commits between them change
 no input of the base stages. Function figures come from the sign-off
-function checks of both levels. A clean clone of commit `2190a7a` passed
-`make ci` with an empty home folder in 25 minutes.
+function checks of both levels. A clean clone of commit `7f1f5c9` passed
+`make ci` with an empty home folder in 21 minutes.
 
 | target (specification) | measured | run |
 |---|---|---|
