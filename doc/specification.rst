@@ -676,6 +676,12 @@ The RTL is frozen at commit ``c8b990b``, the last commit that changed
 ``rtl/``. Coverage stood at 100% of lines and branches at both levels when it
 was frozen. From here on an RTL change needs a reason from a report, a
 review or a failing test, and CI runs the coverage check on every landing.
+One change followed under that rule. The gate-level bench failed on both
+top netlists at 2 ns, because the shot lane's twirl assertion fired on the
+random start values of the tap registers before reset had acted. The
+assertion now sits in the tile and is checked only once the tile has seen its
+reset. It is read only in simulation, so the netlists do not change.
+
 The outlines at freeze are:
 
 =======  =======================  =======================

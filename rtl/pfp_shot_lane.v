@@ -15,8 +15,6 @@ module pfp_shot_lane (
   input  wire         advance,
   input  wire [31:0]  seed,
   input  wire [5:0]   shot,
-  input  wire         twirl_consume,   // assertion only
-  input  wire         twirl_full,      // assertion only
   output wire [127:0] f_cur
 );
 
@@ -113,15 +111,5 @@ module pfp_shot_lane (
       assign twirl[4*g +: 4] = value;
     end
   endgenerate
-
-`ifdef PFP_ASSERT
-  // TWIRL FULL AT BOUNDARY
-  always @(posedge clk) begin
-    if (twirl_consume) begin
-      assert (twirl_full)
-      else $error("pfp_shot_lane: twirl not full at a boundary with twirl");
-    end
-  end
-`endif
 
 endmodule

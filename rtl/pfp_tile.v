@@ -62,7 +62,7 @@ module pfp_tile (
   // one cycle before a back-to-back boundary.
   reg        refill_active;
   reg  [4:0] refill_group;
-  reg        twirl_full;  // for the lane assertion
+  reg        twirl_full;  // for the assertion
   wire [31:0] twirl_write = ({32{refill_active}} & (32'd1 << refill_group)) | {31'd0, twirl_consume};
   wire        advance     = refill_active | twirl_consume;
 
@@ -159,8 +159,6 @@ module pfp_tile (
         .advance        (advance),
         .seed           (seed),
         .shot           (shot),
-        .twirl_consume  (twirl_consume),
-        .twirl_full     (twirl_full),
         .f_cur          (frames[128*l +: 128])
       );
     end
@@ -184,6 +182,23 @@ module pfp_tile (
     else
       rdo_data <= selected;
   end
+
+`ifdef PFP_ASSERT
+  // TWIRL FULL AT BOUNDARY
+  // Checked only once the tile has seen its reset, since the tap registers
+  // that drive boundary and twirl_en start from random values.
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+    if (reset_seen && rst_n && twirl_consume) begin
+      assert (twirl_full)
+      else $error("pfp_tile: twirl not full at a boundary with twirl");
+    end
+  end
+`endif
 
   // Chains are stitched at scan insertion.
   assign scan_out = 4'b0000;
