@@ -49,15 +49,16 @@ $(addprefix shift-ir-,$(CHECK_LEVELS)): shift-ir-%: tile-final top-final
 	  $(CHECK_RUN) -log $(CHECKS)/shift_ir_$*.log checks/shift_ir.tcl
 
 # CHAIN DESCRIPTIONS
-# Committed files, generated from each level's placed database, where the
-# chains are stitched.
+# Committed files, generated from the tile's placed database, where its
+# chains are stitched, and from the top's final database, since the top's
+# chains are ordered again by clock leaf after its tree is built.
 CHAIN_RUN = FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads 4
 
 .PHONY: chains
-chains: $(TILE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
+chains: $(TILE_RESULTS)/3_place.odb $(TOP_RESULTS)/6_final.gds
 	CHAIN_DATABASE=$(TILE_RESULTS)/3_place.odb CHAIN_DESCRIPTION=scan/pfp_tile_chains.txt CHAIN_CLOCKS=clk \
 	  $(CHAIN_RUN) flow/common/chain_description.tcl
-	CHAIN_DATABASE=$(TOP_RESULTS)/3_place.odb CHAIN_DESCRIPTION=scan/pfp_top_chains.txt \
+	CHAIN_DATABASE=$(TOP_RESULTS)/6_final.odb CHAIN_DESCRIPTION=scan/pfp_top_chains.txt \
 	  CHAIN_TILE_DESCRIPTION=scan/pfp_tile_chains.txt CHAIN_CLOCKS="clk_scan0 clk_scan1 clk_scan2 clk_scan3" \
 	  $(CHAIN_RUN) flow/common/chain_description.tcl
 

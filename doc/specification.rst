@@ -468,7 +468,15 @@ their test enable on ``scan_en``. The tableau banks are clocked about 60 ps
 early, since their read path has about 500 ps of slack, and their write bus
 gets its hold delay once ahead of the fan-out to the banks instead of at each
 macro pin (the plan review, finding R10). The top's clock tree is balanced
-against the tiles' internal insertion delay.
+against the tiles' internal insertion delay. Registers that launch into the
+tiles or sit on a port path are kept near their domain's mean arrival,
+because the tile pins and the port budgets count from it.
+
+In the test modes all top flops take ``clk_scan0``, but the readout and
+register trees are far shorter than the core tree. Their multiplexers
+therefore have delay buffers on the scan clock input, sized once the tree is
+built, so that the three top trees arrive together in ``shift`` and
+``capture``. The functional clocks do not pass through these buffers.
 
 Clock crossings are limited to these:
 
@@ -525,8 +533,14 @@ Top ports, gives the numbering). Tile chains go straight to top ports, so no
 chain crosses a phase and no lockup latch is needed. A chain that is later
 stitched across phases gets a ``DLLx1`` lockup latch.
 
-The chain description in ``scan/`` is generated from each level's database
-by ``flow/common/chain_description.tcl``. For each chain it gives the ports,
+The chains are stitched by place after global placement. At the top they
+are ordered again once the clock tree exists: each chain keeps its flops and
+ports, and its flops are taken leaf by leaf, so that most steps join flops
+on one leaf of the tree and need no hold delay.
+
+The chain description in ``scan/`` is generated from the tile's placed
+database and from the top's final database by
+``flow/common/chain_description.tcl``. For each chain it gives the ports,
 the length, the scan clock, the inversion from ``scan_in`` to ``scan_out``
 and the flop order. ``SDFHx1`` has only a QN output, so each stage inverts.
 The script fails when a chain is broken, a scan flop is in no chain, or a

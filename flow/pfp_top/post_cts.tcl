@@ -89,10 +89,10 @@ proc add_buffer {iterms {cell BUFx4_ASAP7_75t_L} {place ""}} {
 
 # A buffer with its wire adds about 25 ps at SS, so each round adds the
 # buffers that the gap calls for and measures again.
-proc delay_to {iterms target} {
+proc delay_to {iterms target {rounds 4}} {
   set count 0
 
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < $rounds} {incr round} {
     set gap [expr {$target - 15.0 - [latest $iterms]}]
     if {$gap <= 0} {
       break
@@ -248,10 +248,414 @@ foreach inst [$block getInsts] {
     [$inst getName] $buffers [latest [list $iterm]] $target $tap_mean]
 }
 
+# PORT AND TAP REGISTERS
+# The tiles' pins and the port budgets count from the mean clock arrival, but
+# the tree builder leaves some registers on leaves far from it: a tap's
+# batch_start register hung 136 ps after its pair's mean and missed setup
+# into its tile by 55 ps. Each tap register more than 30 ps after its pair's
+# mean, and each register on a port path more than 30 ps from its domain's
+# mean, is hung from the net of its own branch whose driver arrives nearest
+# the target, within 40 um. A net takes at most six such registers, to keep
+# its slew. Early tap registers stay, since hold repair serves them. The reset
+# synchronizers count as port registers, since the reset pins count from the
+# mean too: the core's second stage missed removal in shift by 215 ps.
+set means [register_means]
+
+proc tree_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+
+    if {$driver eq ""} {
+      return $net
+    }
+
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match clock_balance_* [$inst getName]]} {
+      return $net
+    }
+
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# A net of the tree that drives buffers alone
+proc inner_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+
+  return 1
+}
+
+set interface_inputs [get_ports -filter "direction == input" {cmd_* corr_* snap_* reg_* rst_*}]
+set interface_outputs [get_ports -filter "direction == output" {cmd_* corr_* snap_* reg_*}]
+set port_registers {}
+
+foreach cell [concat [get_fanout -from $interface_inputs -endpoints_only -only_cells -flat] \
+  [get_fanin -to $interface_outputs -startpoints_only -only_cells -flat]] {
+  dict set port_registers [get_full_name $cell] 1
+}
+
+set moved 0
+set moved_leaf_count 0
+set taken {}
+set moved_leaves {}
+
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  if {![dict exists $means $clock]} {
+    continue
+  }
+
+  dict for {pin corners} $pins {
+    set pin_name [get_full_name $pin]
+    set inst_name [file dirname $pin_name]
+
+    set arrival [expr {[dict get $corners slow] * 1e12}]
+
+    if {[dict exists $port_registers $inst_name]} {
+      set target [dict get $means $clock]
+      set off [expr {abs($arrival - $target)}]
+    } elseif {[regexp {^u_tap([0-3])/} $inst_name -> pair]} {
+      set tap [dict get $tap_arrivals $pair]
+      set target [expr {[tcl::mathop::+ {*}$tap] / [llength $tap]}]
+      set off [expr {$arrival - $target}]
+    } else {
+      continue
+    }
+
+    if {$off <= 30.0} {
+      continue
+    }
+
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      utl::error FLW 945 "The database has no pin $pin_name."
+    }
+
+    lassign [location $iterm] register_x register_y
+    set best ""
+    set best_score [expr {abs($arrival - $target) - 15.0}]
+
+    # One ps off the target counts as much as 2 um of wire
+    foreach driver [tree_of [tree_root [$iterm getNet]]] {
+      lassign [location $driver] driver_x driver_y
+      set distance [expr {(abs($driver_x - $register_x) + abs($driver_y - $register_y)) / double($dbu)}]
+      set driver_arrival [slow_arrival [iterm_pin $driver]]
+
+      set net_name [[$driver getNet] getName]
+      if {$distance > 40.0 || $driver_arrival eq "" || ([dict exists $taken $net_name] && [dict get $taken $net_name] >= 6)} {
+        continue
+      }
+
+      set score [expr {abs($driver_arrival + 10.0 - $target) + 0.5 * $distance}]
+      if {$score < $best_score} {
+        set best_score $score
+        set best $driver
+      }
+    }
+
+    # Without such a net the register's whole leaf moves: its buffer is
+    # driven from an inner net of the branch that arrives within 20 ps of
+    # the wanted time, once for each leaf.
+    if {$best eq ""} {
+      set leaf_net [$iterm getNet]
+      set leaf_driver ""
+
+      foreach leaf_iterm [$leaf_net getITerms] {
+        if {[$leaf_iterm isOutputSignal]} {
+          set leaf_driver [$leaf_iterm getInst]
+        }
+      }
+
+      if {[dict exists $moved_leaves [$leaf_net getName]]} {
+        continue
+      }
+
+      if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]] \
+        || [string match clock_balance_* [$leaf_driver getName]]} {
+        puts [format "%s stays at %.1f ps against %.1f, no nearer tree net" $pin_name $arrival $target]
+        continue
+      }
+
+      set leaf_input [$leaf_driver findITerm A]
+      set wanted [expr {[slow_arrival [iterm_pin $leaf_input]] - ($arrival - $target)}]
+      lassign [location $leaf_input] leaf_x leaf_y
+      set best_score 1e9
+
+      foreach driver [tree_of [tree_root [$leaf_input getNet]]] {
+        if {![inner_net [$driver getNet]]} {
+          continue
+        }
+
+        set driver_arrival [slow_arrival [iterm_pin $driver]]
+        lassign [location $driver] driver_x driver_y
+        set distance [expr {(abs($driver_x - $leaf_x) + abs($driver_y - $leaf_y)) / double($dbu)}]
+
+        if {$driver_arrival eq "" || $distance > 80.0 || abs($driver_arrival + 10.0 - $wanted) > 20.0} {
+          continue
+        }
+
+        set score [expr {abs($driver_arrival + 10.0 - $wanted) + 0.5 * $distance}]
+        if {$score < $best_score} {
+          set best_score $score
+          set best $driver
+        }
+      }
+
+      dict set moved_leaves [$leaf_net getName] 1
+
+      if {$best eq ""} {
+        puts [format "%s stays at %.1f ps against %.1f, no earlier net for its leaf" $pin_name $arrival $target]
+        continue
+      }
+
+      $leaf_input disconnect
+      $leaf_input connect [$best getNet]
+      incr moved_leaf_count
+      puts [format "Leaf %s of %s (%.1f ps against %.1f) now hangs from the net of %s/%s (%.1f ps)" \
+        [$leaf_net getName] $pin_name $arrival $target [[$best getInst] getName] [[$best getMTerm] getName] \
+        [slow_arrival [iterm_pin $best]]]
+      continue
+    }
+
+    $iterm disconnect
+    $iterm connect [$best getNet]
+    dict incr taken [[$best getNet] getName]
+    incr moved
+    puts [format "%s from %.1f ps to the net of %s/%s (%.1f ps) against %.1f" $pin_name $arrival \
+      [[$best getInst] getName] [[$best getMTerm] getName] [slow_arrival [iterm_pin $best]] $target]
+  }
+}
+
+estimate_parasitics -placement
+puts "Hung $moved port and tap registers from other tree nets and $moved_leaf_count leaves from earlier nets."
+register_means
+
+# TEST CLOCK BALANCE
+# In the test modes every top flop shifts on clk_scan0, but the readout and
+# register trees are some 700 ps shorter than the core tree, which is
+# balanced against the tiles. Chain steps from their flops into core flops
+# then missed hold by up to 497 ps, and the register port's outputs missed
+# output hold by 303 ps. The scan clock input of their muxes is delayed by
+# the difference, which leaves the functional clocks as they are. The
+# probe clock on clk_scan0 stops at the muxes, which case analysis holds
+# on their functional input.
+create_clock -name scan_probe -period 10000 [get_ports clk_scan0]
+set_propagated_clock [get_clocks scan_probe]
+sta::worst_slack_cmd max
+
+proc mux_pins {domain} {
+  set block [ord::get_db_block]
+  set scan_pin ""
+  set scan_arrival 1e9
+  set output_arrival ""
+
+  foreach inst [$block getInsts] {
+    if {![string match u_clock_mux_$domain/* [$inst getName]]} {
+      continue
+    }
+
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+
+      set arrivals [::clock_arrival::at_vertex [lindex [[iterm_pin $iterm] vertices] 0] rise]
+      if {[$iterm isInputSignal] && [dict exists $arrivals scan_probe slow]} {
+        set time [expr {[dict get $arrivals scan_probe slow] * 1e12}]
+        if {$time < $scan_arrival} {
+          set scan_arrival $time
+          set scan_pin $iterm
+        }
+      }
+
+      if {[$iterm isOutputSignal]} {
+        dict for {clock corners} $arrivals {
+          if {$clock ne "scan_probe" && [dict exists $corners slow]} {
+            set time [expr {[dict get $corners slow] * 1e12}]
+            if {$output_arrival eq "" || $time > $output_arrival} {
+              set output_arrival $time
+            }
+          }
+        }
+      }
+    }
+  }
+
+  if {$scan_pin eq "" || $output_arrival eq ""} {
+    utl::error FLW 942 "Clock mux u_clock_mux_$domain has no scan input or no clocked output."
+  }
+
+  return [list $scan_pin $scan_arrival $output_arrival]
+}
+
+# Tree depth of a domain below its mux, in ps
+set domain_clocks {core clk_core rd clk_rd reg clk_reg}
+set means [register_means]
+
+foreach {domain clock} $domain_clocks {
+  lassign [mux_pins $domain] scan_pin scan_arrival output_arrival
+  dict set depth $domain [expr {[dict get $means $clock] - $output_arrival}]
+  dict set scan_at $domain $scan_arrival
+  puts [format "Clock mux %s: scan input at %.1f ps, tree depth %.1f ps" $domain $scan_arrival [dict get $depth $domain]]
+}
+
+foreach domain {rd reg} {
+  set target [expr {[dict get $scan_at core] + [dict get $depth core] - [dict get $depth $domain]}]
+  set scan_pin [lindex [mux_pins $domain] 0]
+  set buffers [delay_to [list $scan_pin] [expr {$target + 7.0}] 12]
+  puts [format "Clock mux %s: %d buffers on its scan input, arrival %.1f ps against %.1f" $domain $buffers \
+    [latest [list $scan_pin]] $target]
+}
+
+delete_clock [get_clocks scan_probe]
+
 # REPAIR
 # The balanced tree is saved before repair. The top's scan chains run
 # between gated and free branches of a deep tree, so hold repair needs more
 # buffers than the resizer's default share of a fifth of the instances.
+# CHAIN ORDER BY CLOCK LEAF
+# The chains were stitched by place before the tree existed, so most steps
+# run between flops on different leaves of a tree some 700 ps deep. With the
+# derates on the branches that the two flops do not share, nearly every step
+# needed hold buffers (9,499 after the tree, 15.6% of the top's cell area).
+# Each chain keeps its flops and its ports, but is ordered again leaf by
+# leaf: the leaves in the order of their first flop along the old chain, and
+# the flops of a leaf as they were. Steps within a leaf share all but the leaf
+# wire. The buffers left without a load on the old steps are removed.
+proc chain_members {} {
+  set source [open $::env(RESULTS_DIR)/scan_chains.txt]
+  set chains {}
+
+  foreach line [split [read $source] "\n"] {
+    if {[regexp {^chain (\d+) length (\d+)} $line -> bit length]} {
+      dict set chains $bit {}
+    } elseif {[regexp {^  (\S+)$} $line -> name]} {
+      dict lappend chains $bit $name
+    }
+  }
+
+  close $source
+  return $chains
+}
+
+proc unloaded_buffers {nets} {
+  set removed 0
+
+  while {[llength $nets]} {
+    set next {}
+
+    foreach net $nets {
+      set loads 0
+      set driver ""
+
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+
+      if {$loads || [llength [$net getBTerms]] || $driver eq ""} {
+        continue
+      }
+
+      if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]] || [string match scan_*_buffer_* [$driver getName]]} {
+        continue
+      }
+
+      set input [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+
+      if {$input ne "NULL"} {
+        lappend next $input
+      }
+    }
+
+    set nets $next
+  }
+
+  return $removed
+}
+
+set steps_before 0
+set steps_after 0
+set old_nets {}
+
+dict for {bit names} [chain_members] {
+  set flops [lmap name $names { $block findInst $name }]
+
+  if {"NULL" in $flops || ![llength $flops]} {
+    utl::error FLW 943 "Chain $bit names a flop that the database does not hold."
+  }
+
+  set leaves {}
+  set previous ""
+
+  foreach flop $flops {
+    set leaf [[$flop findITerm CLK] getNet]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr steps_before
+    }
+
+    set previous $leaf
+    dict lappend leaves [$leaf getName] $flop
+  }
+
+  set order {}
+  dict for {leaf members} $leaves {
+    lappend order {*}$members
+  }
+
+  set input_net [$block findNet scan_in_buffered_$bit]
+  set output_buffer [$block findInst scan_out_buffer_$bit]
+
+  if {$input_net eq "NULL" || $output_buffer eq "NULL"} {
+    utl::error FLW 944 "Chain $bit has lost its port buffers."
+  }
+
+  set previous $input_net
+
+  foreach flop $order {
+    set scan_input [$flop findITerm SI]
+    lappend old_nets [$scan_input getNet]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+
+  set output_input [$output_buffer findITerm A]
+  lappend old_nets [$output_input getNet]
+  $output_input disconnect
+  $output_input connect $previous
+
+  incr steps_after [expr {[dict size $leaves] - 1}]
+}
+
+set removed [unloaded_buffers [lsort -unique $old_nets]]
+estimate_parasitics -placement
+puts "Chain order by leaf: $steps_before steps between leaves before, $steps_after after; removed $removed buffers"
+
+
+# TEST MODE NET
+# Case analysis holds test_mode here, and the resizer leaves a constant net
+# alone, so its 173 loads at the clock muxes and reset bypasses were left on
+# one unbuffered wire with 2.65 ns of slew. Its repair runs with the case
+# analysis lifted.
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+
 global_connect
 detailed_placement
 orfs_write_db $::env(RESULTS_DIR)/4_1_balanced.odb

@@ -88,8 +88,12 @@ $(TILE_VIEWS)/pfp_tile_power.txt: $(TILE_VIEW_DATABASE) $(STAMPS)/tile_views.md5
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
 
+# The top runs on 12 threads, since its detailed route takes over an hour.
+# The count is fixed, because the router's result depends on it.
+TOP_NUM_CORES := 12
+
 TOP_ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(WORK_HOME) NUM_CORES=$(TOP_NUM_CORES) \
   TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS)
 
 $(eval $(call stamp,top_synth,$(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(TILE_VIEW_FILES),$(TOP_SYNTH_DONT_USE)))
