@@ -185,15 +185,18 @@ module pfp_tile (
 
 `ifdef PFP_ASSERT
   // TWIRL FULL AT BOUNDARY
-  // Checked only once the tile has seen its reset, since the tap registers
-  // that drive boundary and twirl_en start from random values.
-  reg reset_seen = 1'b0;
+  // Checked only once rst_n has been low for eight edges in a row. The tap
+  // registers that drive rst_n, boundary and twirl_en start from random
+  // values, and the five flops ahead of rst_n can hold it low for up to five
+  // edges before the top's reset arrives. A reset of the minimum length
+  // holds rst_n low for ten edges.
+  reg [3:0] reset_edges = 4'd0;
 
   always @(posedge clk) begin
-    if (!rst_n)
-      reset_seen <= 1'b1;
+    if (reset_edges != 4'd8)
+      reset_edges <= rst_n ? 4'd0 : reset_edges + 4'd1;
 
-    if (reset_seen && rst_n && twirl_consume) begin
+    if (reset_edges == 4'd8 && rst_n && twirl_consume) begin
       assert (twirl_full)
       else $error("pfp_tile: twirl not full at a boundary with twirl");
     end
