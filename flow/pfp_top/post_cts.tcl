@@ -362,8 +362,9 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     }
 
     # Without such a net the register's whole leaf moves: its buffer is
-    # driven from an inner net of the branch that arrives within 20 ps of
-    # the wanted time, once for each leaf.
+    # driven from an inner net of the branch within 150 um that arrives
+    # within 20 ps of the wanted time, once for each leaf. Within 80 um the
+    # batch_start registers of taps 2 and 3 found none.
     if {$best eq ""} {
       set leaf_net [$iterm getNet]
       set leaf_driver ""
@@ -398,7 +399,7 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
         lassign [location $driver] driver_x driver_y
         set distance [expr {(abs($driver_x - $leaf_x) + abs($driver_y - $leaf_y)) / double($dbu)}]
 
-        if {$driver_arrival eq "" || $distance > 80.0 || abs($driver_arrival + 10.0 - $wanted) > 20.0} {
+        if {$driver_arrival eq "" || $distance > 150.0 || abs($driver_arrival + 10.0 - $wanted) > 20.0} {
           continue
         }
 

@@ -96,12 +96,16 @@ TOP_ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(WORK_HOME) NUM_CORES=$(TOP_NUM_CORES) \
   TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS)
 
+# The repair after global route aims 20% under the slew limit, since the
+# extracted wires of the row bits to the taps came out up to 14% over it.
+TOP_GRT_SETTINGS := SLEW_MARGIN=20
+
 $(eval $(call stamp,top_synth,$(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(TILE_VIEW_FILES),$(TOP_SYNTH_DONT_USE)))
 $(eval $(call stamp,top_floorplan,$(STAMPS)/top_synth.md5 $(TOP_FLOORPLAN_SCRIPTS),$(TOP_DONT_USE)))
 $(eval $(call stamp,top_place,$(STAMPS)/top_floorplan.md5 $(TOP_PLACE_SCRIPTS)))
 $(eval $(call stamp,top_place_report,$(STAMPS)/top_place.md5 flow/pfp_top/place_report.tcl constraints/pfp_top/func.sdc))
 $(eval $(call stamp,top_cts,$(STAMPS)/top_place.md5 $(TOP_BACK_END) flow/common/pre_cts.tcl flow/pfp_top/pre_cts.tcl flow/pfp_top/post_cts.tcl $(TILE_VIEWS)/pfp_tile_slow_latency.txt))
-$(eval $(call stamp,top_grt,$(STAMPS)/top_cts.md5))
+$(eval $(call stamp,top_grt,$(STAMPS)/top_cts.md5,$(TOP_GRT_SETTINGS)))
 $(eval $(call stamp,top_route,$(STAMPS)/top_grt.md5))
 $(eval $(call stamp,top_eco,$(STAMPS)/top_route.md5 flow/pfp_top/eco.tcl constraints/pfp_top/func.sdc))
 $(eval $(call stamp,top_final,$(STAMPS)/top_route.md5 $(TILE_VIEWS)/pfp_tile.gds))
@@ -136,7 +140,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(STAMPS)/top_cts.md5
 	$(TOP_ORFS) 'DONT_USE_CELLS=$(TOP_DONT_USE)' do-cts
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top_grt.md5
-	$(TOP_ORFS) 'DONT_USE_CELLS=$(TOP_DONT_USE)' do-grt
+	$(TOP_ORFS) 'DONT_USE_CELLS=$(TOP_DONT_USE)' $(TOP_GRT_SETTINGS) do-grt
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/top_route.md5
 	$(TOP_ORFS) 'DONT_USE_CELLS=$(TOP_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
