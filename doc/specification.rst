@@ -693,8 +693,10 @@ review or a failing test, and CI runs the coverage check on every landing.
 One change followed under that rule. The gate-level bench failed on both
 top netlists at 2 ns, because the shot lane's twirl assertion fired on the
 random start values of the tap registers before reset had acted. The
-assertion now sits in the tile and is checked only once the tile has seen its
-reset. It is read only in simulation, so the netlists do not change.
+assertion now sits in the tile and is checked only once the tile's ``rst_n``
+has been low for eight edges in a row, which a reset of the minimum length
+gives and the random start of the five flops ahead of it cannot. It is read
+only in simulation, so the netlists do not change.
 
 The outlines at freeze are:
 

@@ -22,6 +22,8 @@ run                        commit    stage reached  WNS (ps)   TNS     hold     
 ``top-cts-1``              cba823d   clock tree     -260.6     n/a     met (b)   0         n/a    n/a
 ``top-cts-2`` (d)          517085c   global route   -87.0      -17548  met (b)   0         n/a    n/a
 ``top-route-1`` (e)        2190a7a   sign-off FAIL  -55.4      -905    -771.3    0         0      4,819 um2
+``top-route-2a`` (f)       5827c1c   sign-off FAIL  -59.4      -1564   -36.8     0         0      4,424 um2
+``top-route-2b`` (f)       970cf9a   sign-off FAIL  -51.4      -2812   -45.7     0         0      4,462 um2
 =========================  ========  =============  =========  ======  ========  ========  =====  ===========
 
 The top's cell area leaves out the 18 macros. (b) hold as repaired by the
@@ -33,3 +35,7 @@ described in ``top-place-1.rst``. (e) hold of ``top-route-1`` is in ``shift`` at
 tiles' scan inputs count from an ideal clock; ``func`` misses hold at FF by
 37.5 ps. The clean CI run of commit ``940b4ef`` gave
 the same figures as ``tile-place-1`` and ``top-place-1`` (c).
+(f) hold of ``top-route-2a`` and ``2b`` is in ``func`` at FF; in ``shift`` the tiles' scan
+inputs still count from an ideal clock and miss by about 1.1 ns. Both are
+recorded in ``top-route-2.rst``, as builds (a) and (b); (b) is (a) from its
+tree stage on, with two changes.

@@ -17,33 +17,37 @@ The routed top (left, M7 to M9 hidden) and the routed tile (right).
 ## Status
 
 The design is **not signed off**. The tile is routed and passes its whole
-sign-off run (`SIGNOFF PASS`, run `tile-route-1`). The top is routed with no
+sign-off run (`SIGNOFF PASS`, commit `a27b0bb`). The top is routed with no
 violation, has its GDS and has been through its whole sign-off run, which
-ends in `SIGNOFF FAIL` (run `top-route-1`); its misses are listed below
-and in `signoff/pending`. The RTL is frozen at commit `c8b990b`.
+ends in `SIGNOFF FAIL` (build (b) of run `top-route-2`); its misses are listed
+below and in `signoff/pending`. The RTL is frozen at commit `c8b990b`; two
+later changes, both to a simulation-only assertion in the tile, are described
+in the specification under RTL freeze.
 
-Tile figures come from the sign-off run of commit `0d7a91f` recorded in
-`runs/tile-route-1.rst` and `runs/signoff.csv`. Top figures come from the
-whole sign-off run on commit `2190a7a` of the top built by the flow of
-commit `983d77e` (`runs/top-route-1.rst`); the commits between them change
-no input of the base stages. Function figures come from the sign-off
-function checks of both levels. A clean clone of commit `7f1f5c9` passed
-`make ci` with an empty home folder in 21 minutes.
+Both levels were built again from their sources on this machine. Tile
+figures come from the sign-off run of commit `a27b0bb` on the tile built at
+commit `8afb75c` (the commit between them touches only that assertion),
+with the same figures as `runs/tile-route-1.rst`. Top figures come from the
+whole sign-off run of the top built by the flow of commit `970cf9a`
+(`runs/top-route-2.rst`, build (b)), and from the project's own checks on
+the same databases. Function figures come from the sign-off function checks
+of both levels. A clean clone of commit `970cf9a` passed `make ci` with an
+empty home folder in 18 minutes.
 
 | target (specification) | measured | run |
 |---|---|---|
 | one layer per 32 cycles | `layer_cycles` 32 | bench, sustained run |
 | first correction word within 11 core cycles | `first_word_latency` 7 | bench, sustained run |
 | tile about 21,000 cells | 20,516 synthesized, 19,464 logic cells routed | `tile-route-1` |
-| top about 10,000 own cells | 20,114 synthesized cells with the 18 macros | `top-place-1` (open) |
+| top about 10,000 own cells | 20,235 synthesized cells with the 18 macros | `top-route-2` (open) |
 | 888.8 ps at SS, tile, every mode | setup +33.4 ps, hold +8.4 ps at FF | `tile-route-1` |
-| 888.8 ps at SS, top | setup -55.4 ps in `func` (78 endpoints, TNS -0.91 ns) at a tile pin; hold -37.5 ps at FF in `func`; in `shift`, hold -1.125 ns at the tiles' scan inputs | `top-route-1` (open) |
+| 888.8 ps at SS, top | setup -51.4 ps in `func` (185 endpoints, TNS -2.81 ns) at a tile pin; hold -45.7 ps at FF in `func`; in `shift`, hold -1.062 ns at the tiles' scan inputs and -115 ps elsewhere | `top-route-2` (open) |
 | tile utilization 54% | 53.7% placed, 58.2% routed with the tree and hold buffers | `tile-place-1`, `tile-route-1` |
 | gaps between tiles at most 10 um | 4.06 um | `top-check` on the placed top |
-| SLVT at most 28% of cells | tile 0.42%; top 0.57% (212 of 36,888 cells) | `checks/slvt_share.tcl` |
+| SLVT at most 28% of cells | tile 0.42%; top 0.74% (236 of 31,882 cells) | `checks/slvt_share.tcl` |
 | static IR, tile share 0.4% | 0.231% VDD, 0.221% VSS (workload); shift 0.035% (estimate) | `tile-route-1`, `checks/shift_ir.tcl` |
-| static IR, top share 2.0% | workload 2.56% VDD, 2.65% VSS; shift load 0.69% VDD, 1.81% VSS (estimates) | `top-route-1` (open), `checks/shift_ir.tcl` |
-| hold buffers under 8% of cell area | tile 3.81%; top 15.56% (10,288 hold cells, 750 of 4,818 um2) | `checks/hold_buffer_area.tcl` (top open) |
+| static IR, top share 2.0% | workload 2.57% VDD, 2.65% VSS; shift load 0.69% VDD, 1.81% VSS (estimates) | `top-route-2` (open), `checks/shift_ir.tcl` |
+| hold buffers under 8% of cell area | tile 3.81%; top 8.47% (5,181 hold cells, 377.8 of 4,462.0 um2); 7.86% in build (a) | `checks/hold_buffer_area.tcl` (top open) |
 | coverage 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 | mutants caught | tile 30 of 30; top 3 survivors, within the bars | sign-off mutants |
 | shift with the real stagger, every chain | routed tile 4 chains, 3,597 bits; placed top 39 chains, 35,400 bits; routed top not run | `tests/shift/run.sh` |
@@ -69,25 +73,24 @@ What is closed:
 
 What is open:
 
-- Sign-off of the top. Its whole run (`runs/top-route-1.rst`) fails these
-  checks: setup in `func` by 55.4 ps at `u_tile7/batch_start`, whose
-  launching register hangs from a late tree leaf; hold at FF in `func` by
-  37.5 ps; in `shift`, hold at the tiles' scan inputs by 1.125 ns (no top
-  register on those chains), output hold and reset removal; slew on the
-  unbuffered `test_mode` net (2.65 ns); port-register skew (49 ps against
-  44.4) and five clock pins at 211 ps of slew; static drop 2.56% and 2.65%
-  against the 2.0% share; the gate-level bench, whose twirl assertion fires
-  before reset has acted; and the record check, since `runs/signoff.csv`
-  has no row for the top yet. DRC, LVS, routing, equivalence, crossings and
-  the levels check pass.
-- Hold buffers at the top take 15.56% of its cell area, against 8%.
-- The shift simulation and the shift-load drop from its activity on the
-  routed top (the simulation passes on the routed tile and the placed top).
+- Sign-off of the top. Its whole run (`runs/top-route-2.rst`, build (b))
+  passes 26 checks, the gate-level bench, DRC, LVS, routing, equivalence and
+  the levels check among them, and fails these: setup in `func` by 51.4 ps
+  at `u_tile7/batch_start`, whose launching register hangs from a late leaf
+  that the step after the tree could not move; hold at FF in `func` by
+  45.7 ps on scan inputs within a tap; in `shift` and `capture`, hold at
+  the tiles' scan inputs by 1.06 ns (no top register on those chains),
+  removal at the reset synchronizers by 188 ps and hold across the top's
+  domains by up to 115 ps, since the flow repairs hold in `func` alone;
+  slew on 78 pins of the row-bit wires (0.366 ns against 0.32) and on three
+  clock pins at `u_tap3` (137 ps against 60 at TT); static drop 2.57% and
+  2.65% against the 2.0% share.
+- Hold buffers at the top take 8.47% of its cell area, against 8%.
+- The shift simulation of the routed top fails on chain 38, which passes
+  between the pulse merge's core flops and the snapshot's readout flops.
 - The setup ECO on the routed top (`make top-eco`) stops on its own check,
   because 78 nets lose their wires once the router's guides are read.
-- Flat timing across the hierarchy fails in every mode: setup -115.1 ps at
-  the tile boundary in `func`, and hold -497 ps in `shift` where the top's
-  chains pass from register-port flops into core flops.
+- Flat timing across the hierarchy fails (`runs/top-route-2.rst`).
 - The top's own cell count is twice the specification's estimate.
 - Three mutant survivors at the top (`runs/function-2.rst`).
 
@@ -123,7 +126,7 @@ ImageMagick (`magick`, for the small pictures) and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 35 minutes): model tests, four-state check, Verilog 2005 read check, lock, design, bench, mutants and coverage at both levels, both levels through placement with their floorplan checks, the tile's constraint check and the early sign-off runs |
+| `make ci` | the test command (about 20 minutes): model tests, four-state check, Verilog 2005 read check, lock, design, bench, mutants and coverage at both levels, both levels through placement with their floorplan checks, the tile's constraint check and the early sign-off runs |
 | `make tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final` | tile stages to GDS |
 | `make tile-views` | the tile's hand-off views in `build/pfp_top/tile/` |
 | `make top-synth top-floorplan top-place top-cts top-grt top-route top-final` | top stages to GDS |
