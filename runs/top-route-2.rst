@@ -181,6 +181,13 @@ synchronizers; the other steps between the top's domains were not listed
 one by one. Setup across the tile boundary in ``func`` is 8.6 ps worse
 (-123.7 against -115.1 ps).
 
+The shift simulation of build (b) (``make shift-top``'s script on the
+routed databases, with the chain description written from build (b))
+failed with 1,554 errors, the first of them at ``scan_out[35]`` and
+``scan_out[38]``::
+
+  SHIFT FAIL: 1554 errors, 35400 bits checked at scan_out, 340590 of 340590 flop states checked
+
 Still open
 ----------
 

@@ -50,7 +50,7 @@ empty home folder in 18 minutes.
 | hold buffers under 8% of cell area | tile 3.81%; top 8.47% (5,181 hold cells, 377.8 of 4,462.0 um2); 7.86% in build (a) | `checks/hold_buffer_area.tcl` (top open) |
 | coverage 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 | mutants caught | tile 30 of 30; top 3 survivors, within the bars | sign-off mutants |
-| shift with the real stagger, every chain | routed tile 4 chains, 3,597 bits; placed top 39 chains, 35,400 bits; routed top not run | `tests/shift/run.sh` |
+| shift with the real stagger, every chain | routed tile 4 chains, 3,597 bits; routed top fails, 1,554 errors on top chains 35 and 38 | `tests/shift/run.sh` (top open) |
 
 What is closed:
 
@@ -86,8 +86,9 @@ What is open:
   clock pins at `u_tap3` (137 ps against 60 at TT); static drop 2.57% and
   2.65% against the 2.0% share.
 - Hold buffers at the top take 8.47% of its cell area, against 8%.
-- The shift simulation of the routed top fails on chain 38, which passes
-  between the pulse merge's core flops and the snapshot's readout flops.
+- The shift simulation of the routed top fails (1,554 errors, first on top
+  chains 35 and 38, which pass between the core domain and the register
+  port's or the snapshot's flops).
 - The setup ECO on the routed top (`make top-eco`) stops on its own check,
   because 78 nets lose their wires once the router's guides are read.
 - Flat timing across the hierarchy fails (`runs/top-route-2.rst`).
