@@ -31,8 +31,8 @@ with the same figures as `runs/tile-route-1.rst`. Top figures come from the
 whole sign-off run of the top built by the flow of commit `970cf9a`
 (`runs/top-route-2.rst`, build (b)), and from the project's own checks on
 the same databases. Function figures come from the sign-off function checks
-of both levels. A clean clone of commit `970cf9a` passed `make ci` with an
-empty home folder in 18 minutes.
+of both levels. A clean clone of commit `f16e76f` passed `make ci` with an
+empty home folder in 14 minutes.
 
 | target (specification) | measured | run |
 |---|---|---|
