@@ -66,7 +66,8 @@ Port                   Dir  Width   Clock            Budget    Description
 Bits 0 to 31 of ``scan_in`` and ``scan_out`` are the tile chains (tile ``t``,
 chain ``c`` is bit ``4t+c``) and bits 32 to 38 the top chains. A tile chain
 shifts on the scan clock of its pair (tile ``t`` is in pair ``t/2``), and the
-top chains shift on ``clk_scan0``. The specification's limits give no budget
+top chains shift on ``clk_scan0``. Each tile chain starts in a head flop at
+the top, so it is one flop longer than the tile's own chain. The specification's limits give no budget
 for the test ports, and the shift constraints set their delays. ``scan_out``
 is tied low in the RTL and driven once scan is inserted.
 

@@ -529,14 +529,22 @@ Both levels use full scan with ``SDFH`` flops, and the clock gates take
 ``scan_en`` on their test enable. The tile has four chains of about 882 flops,
 and the top has seven chains of about 840 flops, about 5,900 flops with the
 FIFO. All 39 chains end at top ports (the interface specification, section
-Top ports, gives the numbering). Tile chains go straight to top ports, so no
-chain crosses a phase and no lockup latch is needed. A chain that is later
-stitched across phases gets a ``DLLx1`` lockup latch.
+Top ports, gives the numbering). Each tile chain starts in a plain flop at
+the top, clocked by its pair's clock mux, and then runs through the tile
+straight to its top port. The head flop gives the pair's scan clock a
+register at the top, so the tester's timing at ``scan_in`` counts from the
+pair's clock tree like every other port. Without it the tiles missed hold
+at their scan inputs by about 1 ns in shift, the depth of the top's tree
+plus the tile's own insertion delay. No chain crosses a phase and no lockup
+latch is needed. A chain that is later stitched across phases gets a
+``DLLx1`` lockup latch.
 
 The chains are stitched by place after global placement. At the top they
 are ordered again once the clock tree exists: each chain keeps its flops and
 ports, and its flops are taken leaf by leaf, so that most steps join flops
-on one leaf of the tree and need no hold delay.
+on one leaf of the tree and need no hold delay. The leaves of one functional
+domain stay together, so a chain passes from one domain's tree into
+another's at most twice.
 
 The chain description in ``scan/`` is generated from the tile's placed
 database and from the top's final database by
@@ -697,6 +705,14 @@ assertion now sits in the tile and is checked only once the tile's ``rst_n``
 has been low for eight edges in a row, which a reset of the minimum length
 gives and the random start of the five flops ahead of it cannot. It is read
 only in simulation, so the netlists do not change.
+
+A second change answers the top's sign-off report in shift, where hold from
+``scan_in[26]`` to ``u_tile6/scan_in[2]`` missed by 1.062 ns at SS. The
+scan clocks of pairs 1 to 3 reached no top register, so the port budgets
+counted from the clock pins while the tiles captured a full tree later.
+``pfp_top`` now registers each tile chain's input in a head flop on its
+pair's clock (section Scan and test). The flops act only on the tiles' scan
+inputs, which the tiles read only while ``scan_en`` is high.
 
 The outlines at freeze are:
 

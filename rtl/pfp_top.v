@@ -443,6 +443,30 @@ module pfp_top (
     .tile_rst_n          (pair_rst_n[3])
   );
 
+  // TILE CHAIN HEADS
+
+  // Each tile chain starts in a top flop on its pair's clock. Without it the
+  // scan clocks of pairs 1 to 3 reach no top register, so the tester's timing
+  // at scan_in counts from the clock port and the tiles, a full tree and
+  // their own insertion delay later, missed hold in shift by about 1 ns.
+  reg [31:0] tile_scan_in;
+
+  always @(posedge clk_pair[0]) begin
+    tile_scan_in[7:0] <= scan_in[7:0];
+  end
+
+  always @(posedge clk_pair[1]) begin
+    tile_scan_in[15:8] <= scan_in[15:8];
+  end
+
+  always @(posedge clk_pair[2]) begin
+    tile_scan_in[23:16] <= scan_in[23:16];
+  end
+
+  always @(posedge clk_pair[3]) begin
+    tile_scan_in[31:24] <= scan_in[31:24];
+  end
+
   // SHOT TILES
 
   // Tile t is pair t/2, left column (even shots) when t is even.
@@ -463,7 +487,7 @@ module pfp_top (
     .rdo_en      (pair_readout_enable[0]),
     .rdo_data    (readout_data[127:0]),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[3:0]),
+    .scan_in     (tile_scan_in[3:0]),
     .scan_out    (scan_out[3:0])
   );
 
@@ -482,7 +506,7 @@ module pfp_top (
     .rdo_en      (pair_readout_enable[0]),
     .rdo_data    (readout_data[255:128]),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[7:4]),
+    .scan_in     (tile_scan_in[7:4]),
     .scan_out    (scan_out[7:4])
   );
 
@@ -501,7 +525,7 @@ module pfp_top (
     .rdo_en      (pair_readout_enable[1]),
     .rdo_data    (readout_data[383:256]),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[11:8]),
+    .scan_in     (tile_scan_in[11:8]),
     .scan_out    (scan_out[11:8])
   );
 
@@ -520,7 +544,7 @@ module pfp_top (
     .rdo_en      (pair_readout_enable[1]),
     .rdo_data    (readout_data[511:384]),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[15:12]),
+    .scan_in     (tile_scan_in[15:12]),
     .scan_out    (scan_out[15:12])
   );
 
@@ -539,7 +563,7 @@ module pfp_top (
     .rdo_en      (pair_readout_enable[2]),
     .rdo_data    (readout_data[639:512]),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[19:16]),
+    .scan_in     (tile_scan_in[19:16]),
     .scan_out    (scan_out[19:16])
   );
 
@@ -558,7 +582,7 @@ module pfp_top (
     .rdo_en      (pair_readout_enable[2]),
     .rdo_data    (readout_data[767:640]),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[23:20]),
+    .scan_in     (tile_scan_in[23:20]),
     .scan_out    (scan_out[23:20])
   );
 
@@ -577,7 +601,7 @@ module pfp_top (
     .rdo_en      (pair_readout_enable[3]),
     .rdo_data    (readout_data[895:768]),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[27:24]),
+    .scan_in     (tile_scan_in[27:24]),
     .scan_out    (scan_out[27:24])
   );
 
@@ -596,7 +620,7 @@ module pfp_top (
     .rdo_en      (pair_readout_enable[3]),
     .rdo_data    (readout_data[1023:896]),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[31:28]),
+    .scan_in     (tile_scan_in[31:28]),
     .scan_out    (scan_out[31:28])
   );
 

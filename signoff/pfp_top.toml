@@ -99,9 +99,9 @@ reason = "Read data is held from before the acknowledge level rises until the ne
 [[crossing]]
 scheme = "other"
 from = ["scan_in"]
-to = ["u_tile*.scan_in"]
+to = ["tile_scan_in"]
 modes = ["func"]
-reason = "The tiles' flops read these chain inputs only while scan_en is high, and it is held low in this mode. The search does not see inside the tile"
+reason = "The chain head flops pass these inputs only to the tiles' scan inputs, which the tiles' flops read only while scan_en is high, and it is held low in this mode. The search does not see inside the tile"
 
 [[allow]]
 what = "unread_input"

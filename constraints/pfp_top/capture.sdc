@@ -30,46 +30,5 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 
-# TILE CHAIN PORTS
-# Tile t drives chains 4t to 4t+3 straight to the pins, on the phase of its
-# pair. The tile's own constraints leave 4 ns outside its pins. The tester
-# takes the 2 ns given here and the wires to the south edge the rest.
-source /opt/signoff/sdc.tcl
-
-foreach pair {0 1 2 3} {
-  set pair_outside [at_mean_arrival clk_scan$pair]
-  set chain_inputs {}
-  set chain_outputs {}
-  for {set chain [expr {8 * $pair}]} {$chain < 8 * $pair + 8} {incr chain} {
-    lappend chain_inputs [get_ports scan_in\[$chain\]]
-    lappend chain_outputs [get_ports scan_out\[$chain\]]
-  }
-
-  set_input_delay {*}$pair_outside -max 2000 $chain_inputs
-  set_input_delay {*}$pair_outside -min 0 $chain_inputs
-  set_output_delay {*}$pair_outside -max 2000 $chain_outputs
-  set_output_delay {*}$pair_outside -min 0 $chain_outputs
-}
-
-# TOP PORTS
-# The top chains and every interface port are on the first phase. So are
-# the reset pins, which bypass their synchronizers in the test modes and are
-# driven by the tester like any other input.
-set top_outside [at_mean_arrival clk_scan0]
-set top_inputs {}
-set top_outputs {}
-
-for {set chain 32} {$chain < 39} {incr chain} {
-  lappend top_inputs [get_ports scan_in\[$chain\]]
-  lappend top_outputs [get_ports scan_out\[$chain\]]
-}
-
-foreach prefix {cmd_ corr_ snap_ reg_ rst_} {
-  lappend top_inputs {*}[get_ports -filter "direction == input" $prefix*]
-  lappend top_outputs {*}[get_ports -filter "direction == output" $prefix*]
-}
-
-set_input_delay {*}$top_outside -max 2000 $top_inputs
-set_input_delay {*}$top_outside -min 0 $top_inputs
-set_output_delay {*}$top_outside -max 2000 $top_outputs
-set_output_delay {*}$top_outside -min 0 $top_outputs
+# PORTS
+source [file join [file dirname [info script]] scan_ports.sdc]

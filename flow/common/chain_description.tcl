@@ -121,8 +121,10 @@ proc output_net {inst} {
 # NEXT CELL
 # From a net, the chain may pass buffers and inverters (port buffers, hold
 # buffers) before it reaches the next scan input. Functional loads on the
-# way are left aside. Exactly one scan input must be reached.
-proc next_cells {net inversion} {
+# way are left aside. Exactly one scan input must be reached. At the chain's
+# start, a plain flop's data input also counts: it heads a chain into a
+# hardened block.
+proc next_cells {net inversion {at_start 0}} {
   set found {}
   set pending [list [list $net $inversion]]
 
@@ -157,6 +159,11 @@ proc next_cells {net inversion} {
         lockup {
           if {$pin eq "D"} {
             lappend found [list lockup $inst $inversion]
+          }
+        }
+        storage {
+          if {$at_start && $pin eq "D"} {
+            lappend found [list flop $inst $inversion]
           }
         }
         segment {
@@ -210,7 +217,7 @@ foreach bit $scan_in_bits {
   set end ""
 
   while {1} {
-    set found [next_cells $net $inversion]
+    set found [next_cells $net $inversion [expr {![llength $cells]}]]
     set where [expr {[llength $cells] ? "after [lindex $cells end 1]" : "at $start"}]
 
     if {![llength $found]} {
@@ -326,7 +333,7 @@ foreach inst [$block getInsts] {
 
   if {$kind in {flop lockup} && ![dict exists $members $name]} {
     fail "[string totitle $kind] $name is in no chain."
-  } elseif {$kind eq "storage"} {
+  } elseif {$kind eq "storage" && ![dict exists $members $name]} {
     if {[string match DFFASRHQN* [[$inst getMaster] getName]]} {
       lappend non_scan $name
     } else {

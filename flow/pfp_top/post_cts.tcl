@@ -305,6 +305,7 @@ foreach cell [concat [get_fanout -from $interface_inputs -endpoints_only -only_c
 
 set moved 0
 set moved_leaf_count 0
+set stranded {}
 set taken {}
 set moved_leaves {}
 
@@ -376,6 +377,7 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
       }
 
       if {[dict exists $moved_leaves [$leaf_net getName]]} {
+        lappend stranded [list $iterm $arrival $target]
         continue
       }
 
@@ -413,7 +415,7 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
       dict set moved_leaves [$leaf_net getName] 1
 
       if {$best eq ""} {
-        puts [format "%s stays at %.1f ps against %.1f, no earlier net for its leaf" $pin_name $arrival $target]
+        lappend stranded [list $iterm $arrival $target]
         continue
       }
 
@@ -436,7 +438,104 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
 }
 
 estimate_parasitics -placement
-puts "Hung $moved port and tap registers from other tree nets and $moved_leaf_count leaves from earlier nets."
+
+# A register that is still late, or whose leaf has moved already, gets a
+# buffer of its own beside it, driven from the inner net of its branch
+# within 200 um that comes nearest the target. The control registers of
+# taps 2 and 3 found no earlier leaf within 150 um, and u_tap3's
+# batch_start missed setup into its tile by 51 ps at sign-off.
+set own_buffers 0
+
+foreach entry $stranded {
+  lassign $entry iterm arrival target
+  set pin_name "[[$iterm getInst] getName]/CLK"
+  set now [slow_arrival [iterm_pin $iterm]]
+
+  if {$now - $target <= 30.0} {
+    continue
+  }
+
+  lassign [location $iterm] register_x register_y
+  set best ""
+  set best_score [expr {$now - $target}]
+
+  foreach driver [tree_of [tree_root [$iterm getNet]]] {
+    if {![inner_net [$driver getNet]]} {
+      continue
+    }
+
+    set driver_arrival [slow_arrival [iterm_pin $driver]]
+    lassign [location $driver] driver_x driver_y
+    set distance [expr {(abs($driver_x - $register_x) + abs($driver_y - $register_y)) / double($dbu)}]
+
+    # The own buffer and its wire add about 30 ps, and 10 more for each 50 um
+    if {$driver_arrival eq "" || $distance > 200.0} {
+      continue
+    }
+
+    set score [expr {abs($driver_arrival + 30.0 + $distance / 5.0 - $target) + 0.05 * $distance}]
+    if {$score < $best_score} {
+      set best_score $score
+      set best $driver
+    }
+  }
+
+  if {$best eq ""} {
+    puts [format "%s stays at %.1f ps against %.1f, no earlier net within 200 um" $pin_name $now $target]
+    continue
+  }
+
+  $iterm disconnect
+  $iterm connect [$best getNet]
+  add_buffer [list $iterm] BUFx4_ASAP7_75t_L
+  incr own_buffers
+  estimate_parasitics -placement
+  puts [format "%s from %.1f ps to a buffer of its own on the net of %s/%s, now %.1f ps against %.1f" $pin_name $now \
+    [[$best getInst] getName] [[$best getMTerm] getName] [slow_arrival [iterm_pin $iterm]] $target]
+}
+
+puts "Hung $moved port and tap registers from other tree nets, $moved_leaf_count leaves from earlier nets, and gave $own_buffers registers a buffer of their own."
+
+# CLOCK PIN SLEW
+# The tree builder can put a register on a leaf whose other sinks are far
+# away: u_tap3's tile_rst_n sat 115 um from the rest of its leaf and saw
+# 137 ps of clock slew at TT, against 60 ps. A register more than 50 um from
+# its leaf's driver gets a buffer beside it on the same net.
+set far_sinks 0
+
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+
+  set driver ""
+  set sinks {}
+
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+
+  if {$driver eq "" || ![llength $sinks]} {
+    continue
+  }
+
+  lassign [location $driver] driver_x driver_y
+
+  foreach iterm $sinks {
+    lassign [location $iterm] sink_x sink_y
+    if {(abs($sink_x - $driver_x) + abs($sink_y - $driver_y)) / double($dbu) > 50.0} {
+      add_buffer [list $iterm] BUFx4_ASAP7_75t_L
+      incr far_sinks
+    }
+  }
+}
+
+estimate_parasitics -placement
+puts "Gave $far_sinks registers far from their leaf driver a buffer beside them."
 register_means
 
 # TEST CLOCK BALANCE
@@ -530,7 +629,10 @@ delete_clock [get_clocks scan_probe]
 # Each chain keeps its flops and its ports, but is ordered again leaf by
 # leaf: the leaves in the order of their first flop along the old chain, and
 # the flops of a leaf as they were. Steps within a leaf share all but the leaf
-# wire. The buffers left without a load on the old steps are removed.
+# wire. The leaves of one functional domain come together, since a step from
+# one domain's tree into another's is timed in the test modes only and
+# missed hold there by up to 126 ps. The buffers left without a load on the
+# old steps are removed.
 proc chain_members {} {
   set source [open $::env(RESULTS_DIR)/scan_chains.txt]
   set chains {}
@@ -591,6 +693,7 @@ proc unloaded_buffers {nets} {
 
 set steps_before 0
 set steps_after 0
+set domain_steps 0
 set old_nets {}
 
 dict for {bit names} [chain_members] {
@@ -601,6 +704,8 @@ dict for {bit names} [chain_members] {
   }
 
   set leaves {}
+  set leaf_domain {}
+  set domains {}
   set previous ""
 
   foreach flop $flops {
@@ -611,12 +716,27 @@ dict for {bit names} [chain_members] {
 
     set previous $leaf
     dict lappend leaves [$leaf getName] $flop
+
+    if {![dict exists $leaf_domain [$leaf getName]]} {
+      set clocks [get_property [iterm_pin [$flop findITerm CLK]] clocks]
+      set domain [expr {[llength $clocks] ? [get_name [lindex $clocks 0]] : "none"}]
+      dict set leaf_domain [$leaf getName] $domain
+      if {$domain ni $domains} {
+        lappend domains $domain
+      }
+    }
   }
 
   set order {}
-  dict for {leaf members} $leaves {
-    lappend order {*}$members
+  foreach domain $domains {
+    dict for {leaf members} $leaves {
+      if {[dict get $leaf_domain $leaf] eq $domain} {
+        lappend order {*}$members
+      }
+    }
   }
+
+  incr domain_steps [expr {[llength $domains] - 1}]
 
   set input_net [$block findNet scan_in_buffered_$bit]
   set output_buffer [$block findInst scan_out_buffer_$bit]
@@ -645,7 +765,7 @@ dict for {bit names} [chain_members] {
 
 set removed [unloaded_buffers [lsort -unique $old_nets]]
 estimate_parasitics -placement
-puts "Chain order by leaf: $steps_before steps between leaves before, $steps_after after; removed $removed buffers"
+puts "Chain order by leaf: $steps_before steps between leaves before, $steps_after after, $domain_steps of them between domains; removed $removed buffers"
 
 
 # TEST MODE NET
@@ -660,7 +780,36 @@ set_case_analysis 0 [get_ports test_mode]
 global_connect
 detailed_placement
 orfs_write_db $::env(RESULTS_DIR)/4_1_balanced.odb
+
+# TEST CLOCKS
+# Hold repair covers the test modes too. The scan clocks are created beside
+# the functional ones with test_mode free, so both reach every register
+# through the clock muxes, and the shift budgets are added at the ports.
+# With the functional mode alone, steps between the top's domains missed
+# hold in shift by up to 126 ps at sign-off, and the reset synchronizers
+# missed removal by 188 ps. The functional mode's bounds and hold
+# exceptions at the reset and chain ports go, since they would also cover
+# the test clocks' paths from these ports, which have no functional budget.
+unset_case_analysis [get_ports test_mode]
+create_clock -name clk_scan0 -period 10000 -waveform {0 5000} [get_ports clk_scan0]
+create_clock -name clk_scan1 -period 10000 -waveform {2500 7500} [get_ports clk_scan1]
+create_clock -name clk_scan2 -period 10000 -waveform {5000 10000} [get_ports clk_scan2]
+create_clock -name clk_scan3 -period 10000 -waveform {7500 12500} [get_ports clk_scan3]
+set_propagated_clock [get_clocks clk_scan*]
+set_clock_uncertainty -setup 300 [get_clocks clk_scan*]
+set_clock_uncertainty -hold 8 [get_clocks clk_scan*]
+set_clock_groups -physically_exclusive -group {clk_core clk_rd clk_reg} -group {clk_scan0 clk_scan1 clk_scan2 clk_scan3}
+
+foreach port {rst_core_n rst_rd_n rst_reg_n} {
+  unset_path_exceptions -from [get_ports $port]
+}
+
+unset_path_exceptions -from [get_ports scan_in*]
+unset_path_exceptions -to [get_ports scan_out*]
+source $::env(TOP_CONSTRAINTS)/scan_ports.sdc
+
 estimate_parasitics -placement
+report_worst_slack -min
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
