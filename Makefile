@@ -196,9 +196,9 @@ ci-flow: tile-place tile-check $(CI_OUT)/constraints_func.log $(CI_OUT)/constrai
 .PHONY: top-picture
 top-picture: $(addprefix $(PICTURES)/, pfp_top_placed.png pfp_top_placed_small.png pfp_top_routed.png pfp_top_routed_small.png)
 
-$(PICTURES)/pfp_top_routed.png: $(TOP_RESULTS)/6_final.gds $(STAMPS)/tile_picture.md5
+$(PICTURES)/pfp_top_routed.png: $(TOP_FINAL_RESULTS)/6_final.gds $(STAMPS)/tile_picture.md5
 	mkdir -p $(PICTURES)
-	PICTURE_DATABASE=$(TOP_RESULTS)/6_final.odb PICTURE_IMAGE=$@ PICTURE_PIXELS=1200 PICTURE_HIDE="V6 M7 V7 M8 V8 M9" \
+	PICTURE_DATABASE=$(TOP_FINAL_RESULTS)/6_final.odb PICTURE_IMAGE=$@ PICTURE_PIXELS=1200 PICTURE_HIDE="V6 M7 V7 M8 V8 M9" \
 	  $(PICTURE_RUN) flow/common/picture.tcl
 
 $(PICTURES)/pfp_top_placed.png: $(TOP_RESULTS)/3_place.odb $(STAMPS)/tile_picture.md5

@@ -8,7 +8,7 @@ CHECK_RUN = FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads 4
 CHECK_SRAM_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/, fakeram_256x128.lib fakeregfile_64x64.lib)
 
 CHECK_RESULTS_pfp_tile := $(TILE_RESULTS)
-CHECK_RESULTS_pfp_top := $(TOP_RESULTS)
+CHECK_RESULTS_pfp_top := $(TOP_FINAL_RESULTS)
 CHECK_PLACED_pfp_tile := $(TILE_RESULTS)
 CHECK_PLACED_pfp_top := $(TOP_RESULTS)
 CHECK_FAST_LIBS_pfp_top := $(CHECK_SRAM_LIBS) $(CURDIR)/$(TILE_VIEWS)/pfp_tile_fast.lib
@@ -55,10 +55,10 @@ $(addprefix shift-ir-,$(CHECK_LEVELS)): shift-ir-%: tile-final top-final
 CHAIN_RUN = FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads 4
 
 .PHONY: chains
-chains: $(TILE_RESULTS)/3_place.odb $(TOP_RESULTS)/6_final.gds
+chains: $(TILE_RESULTS)/3_place.odb $(TOP_FINAL_RESULTS)/6_final.gds
 	CHAIN_DATABASE=$(TILE_RESULTS)/3_place.odb CHAIN_DESCRIPTION=scan/pfp_tile_chains.txt CHAIN_CLOCKS=clk \
 	  $(CHAIN_RUN) flow/common/chain_description.tcl
-	CHAIN_DATABASE=$(TOP_RESULTS)/6_final.odb CHAIN_DESCRIPTION=scan/pfp_top_chains.txt \
+	CHAIN_DATABASE=$(TOP_FINAL_RESULTS)/6_final.odb CHAIN_DESCRIPTION=scan/pfp_top_chains.txt \
 	  CHAIN_TILE_DESCRIPTION=scan/pfp_tile_chains.txt CHAIN_CLOCKS="clk_scan0 clk_scan1 clk_scan2 clk_scan3" \
 	  $(CHAIN_RUN) flow/common/chain_description.tcl
 
@@ -67,7 +67,7 @@ chains: $(TILE_RESULTS)/3_place.odb $(TOP_RESULTS)/6_final.gds
 # with the four scan clocks staggered 2.5 ns apart. The top's run takes about
 # an hour and a quarter.
 SHIFT_ROUTED = SHIFT_TILE_DATABASE=$(TILE_RESULTS)/6_final.odb SHIFT_TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
-  SHIFT_TOP_DATABASE=$(TOP_RESULTS)/6_final.odb SHIFT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef
+  SHIFT_TOP_DATABASE=$(TOP_FINAL_RESULTS)/6_final.odb SHIFT_TOP_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef
 
 .PHONY: shift-tile shift-top
 shift-tile: tile-final

@@ -7,8 +7,8 @@ related_clocks = [["clk_scan0", "clk_scan1", "clk_scan2", "clk_scan3"]]
 
 [files]
 synth = "build/orfs/results/asap7/pfp_top/base/1_2_yosys.v"
-odb = "build/orfs/results/asap7/pfp_top/base/6_final.odb"
-gds = "build/orfs/results/asap7/pfp_top/base/6_final.gds"
+odb = "build/orfs/results/asap7/pfp_top/eco/6_final.odb"
+gds = "build/orfs/results/asap7/pfp_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"

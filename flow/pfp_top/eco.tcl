@@ -1,130 +1,125 @@
-# The flow repairs timing with both corners loaded, which moves the port
-# budgets' reference register (signoff help timing), so its view of the
-# port paths differs from sign-off's. This stage repairs setup on the
-# routed top as sign-off times it: func.sdc alone at SS with extracted
-# parasitics. It only swaps cells to a faster threshold voltage, whose
-# layout has the same outline and pins, so the routing stays as it is.
-foreach file $::env(SLOW_LIB_FILES) {
-  read_liberty $file
-}
-
-read_db $::env(ECO_INPUT)
-set ::clock_tree_built 1
-read_sdc $::env(TOP_CONSTRAINTS)/func.sdc
+# The global route estimate reads the row-bit wires to the taps and some
+# hold and setup paths differently from the routed wires: sign-off of the
+# routed top found slew up to 0.366 ns against 0.32, hold at FF down to
+# -45.7 ps and setup at SS down to -51.4 ps. This stage repairs them on the
+# routed database with its extracted parasitics, and routes only what it
+# changed.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_routed.odb 5_3_routed.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-
-# The resizer needs wire values for its length limits, though the delays
-# come from the extracted parasitics.
-source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(ECO_OUTPUT_DIR)/5_route_eco.spef
-write_spef $spef
-read_spef $spef
+# One extraction serves both corners, as in the final report.
+proc extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
 
-proc report_setup {when} {
-  puts [format "%s: setup %.1f ps, TNS %.1f ps" $when \
-    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
-}
-
-report_setup "Before the ECO"
-
-# THRESHOLD VOLTAGE SWAP
-# Sizing and buffering with a new global route failed: the global route
-# deleted every detailed wire, and the router's first pass then found over
-# a million violations. The ECO therefore keeps to swaps that need no
-# routing, and checks that nothing else changed.
-proc connections {inst} {
-  return [lmap iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    list [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
-  }]
-}
-
-set ::routed_before 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getWire] ne "NULL"} {
-    incr ::routed_before
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
   }
 }
 
-set before {}
-set wired {}
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-  dict set wired [$inst getName] [connections $inst]
+proc report_state {when} {
+  set slew_pins [sta::max_slew_violation_count]
+  puts [format "%s: setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps), %d slew and %d capacitance violations" $when \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}] \
+    $slew_pins [sta::max_capacitance_violation_count]]
 }
 
-# The router's callbacks on a swap need its routes in the session. A new
-# global route would delete the detailed wires, so the guides of the
-# route are read instead.
-read_guides $::env(ECO_GUIDES)
-repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -match_cell_footprint -verbose
+extract 5_4_eco_before
+report_state "Before the ECO"
 
-# Every change must be the same cell in another flavor, whose outline and
-# pins match, since no net is routed again.
-proc flavorless {master} {
-  return [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]
+# STARTING POINT
+# Every placed cell is locked, so that the legalizer moves only the cells
+# that the repair adds or sizes.
+set status {}
+set cells {}
+
+foreach inst [$block getInsts] {
+  dict set status [$inst getName] [$inst getPlacementStatus]
+  dict set cells [$inst getName] [[$inst getMaster] getName]
 }
 
-# The resizer sizes a few cells up even with only threshold swaps asked for.
-# Those go back to their own size, in the flavor that the resizer chose.
-set resized 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set old [dict get $before [$inst getName]]
-  set new [[$inst getMaster] getName]
-  if {[flavorless $old] ne [flavorless $new]} {
-    regexp {_ASAP7_75t_(L|R|SL)$} $new flavor
-    set master [[ord::get_db] findMaster [flavorless $old]$flavor]
-    if {$master eq "NULL"} {
-      set master [[ord::get_db] findMaster $old]
-    }
+remove_fillers
 
-    $inst swapMaster $master
-    incr resized
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
   }
 }
 
-puts "ECO: $resized resized cells put back to their own size"
+# REPAIR
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 5 -allow_setup_violations -verbose
 
-set swapped 0
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {![dict exists $before $name]} {
-    utl::error FLW 951 "The ECO added $name, which has no routing."
-  }
-
-  if {[dict get $before $name] ne $master} {
-    if {[flavorless [dict get $before $name]] ne [flavorless $master]} {
-      utl::error FLW 952 "The ECO made $name a $master, which is not a flavor of [dict get $before $name]."
-    }
-
-    incr swapped
-  }
-
-  if {[dict get $wired $name] ne [connections $inst]} {
-    utl::error FLW 953 "The ECO changed the connections of $name."
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $cells $name] \
+    && [dict get $cells $name] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
   }
 }
 
-# The detailed wires must be all there
-set wires 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getWire] ne "NULL"} {
-    incr wires
+detailed_placement
+
+foreach inst [$block getInsts] {
+  if {[dict exists $status [$inst getName]]} {
+    $inst setPlacementStatus [dict get $status [$inst getName]]
   }
 }
 
-if {$wires != $::routed_before} {
-  utl::error FLW 954 "[expr {$::routed_before - $wires}] nets lost their wires in the ECO."
+# ROUTING
+# The router read the kept wires of unchanged nets as obstacles beside new
+# routes for every net and reported half a million violations in its first
+# pass. Every signal wire is therefore removed, and every net is routed
+# again along its global route, which the repair changed only for the nets
+# that it touched.
+set added 0
+set sized 0
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name]} {
+    incr added
+  } elseif {[dict get $cells $name] ne [[$inst getMaster] getName]} {
+    incr sized
+  }
 }
 
-puts "ECO: $swapped cells swapped"
-report_setup "After the ECO"
-file delete $spef
+puts "ECO: $added cells added, $sized sized"
+global_route -end_incremental
 
-write_db $::env(ECO_OUTPUT_DIR)/5_route.odb
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extract 5_4_eco_after
+report_state "After the ECO"
+file delete $::env(RESULTS_DIR)/5_4_eco_before.spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -2,6 +2,7 @@ TOP_CONFIG := $(CURDIR)/flow/pfp_top/config.mk
 TOP_RESULTS := $(WORK_HOME)/results/asap7/pfp_top/base
 TOP_REPORTS := $(WORK_HOME)/reports/asap7/pfp_top/base
 TOP_ECO_RESULTS := $(WORK_HOME)/results/asap7/pfp_top/eco
+TOP_FINAL_RESULTS := $(TOP_ECO_RESULTS)
 
 TOP_RTL := $(filter-out rtl/pfp_tile.v,$(wildcard rtl/*.v)) rtl/pfp_params.vh
 TOP_SDC := constraints/pfp_top/flow.sdc constraints/pfp_top/func.sdc
@@ -107,8 +108,8 @@ $(eval $(call stamp,top_place_report,$(STAMPS)/top_place.md5 flow/pfp_top/place_
 $(eval $(call stamp,top_cts,$(STAMPS)/top_place.md5 $(TOP_BACK_END) flow/common/pre_cts.tcl flow/pfp_top/pre_cts.tcl flow/pfp_top/post_cts.tcl constraints/pfp_top/scan_ports.sdc $(TILE_VIEWS)/pfp_tile_slow_latency.txt))
 $(eval $(call stamp,top_grt,$(STAMPS)/top_cts.md5,$(TOP_GRT_SETTINGS)))
 $(eval $(call stamp,top_route,$(STAMPS)/top_grt.md5))
-$(eval $(call stamp,top_eco,$(STAMPS)/top_route.md5 flow/pfp_top/eco.tcl constraints/pfp_top/func.sdc))
-$(eval $(call stamp,top_final,$(STAMPS)/top_route.md5 $(TILE_VIEWS)/pfp_tile.gds))
+$(eval $(call stamp,top_eco,$(STAMPS)/top_route.md5 flow/pfp_top/eco.tcl))
+$(eval $(call stamp,top_final,$(STAMPS)/top_eco.md5 $(TILE_VIEWS)/pfp_tile.gds))
 
 .PHONY: top-synth top-floorplan top-place top-check top-ir top-cts top-grt top-route top-eco top-final
 top-synth: $(TOP_RESULTS)/1_synth.odb
@@ -117,8 +118,8 @@ top-place: $(TOP_RESULTS)/3_place.odb $(TOP_REPORTS)/3_func_timing.rpt
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
-top-final: $(TOP_RESULTS)/6_final.gds
-top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+top-eco: $(TOP_ECO_RESULTS)/5_route.odb
+top-final: $(TOP_FINAL_RESULTS)/6_final.gds
 
 $(TOP_RESULTS)/1_synth.odb: $(STAMPS)/top_synth.md5
 	$(TOP_ORFS) clean_synth
@@ -145,22 +146,17 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top_grt.md5
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/top_route.md5
 	$(TOP_ORFS) 'DONT_USE_CELLS=$(TOP_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top_final.md5
-	$(TOP_ORFS) 'DONT_USE_CELLS=$(TOP_DONT_USE)' do-finish
-	$(TOP_ORFS) 'DONT_USE_CELLS=$(TOP_DONT_USE)' do-gds
-
-# Setup repair on the routed top, timed as sign-off times it, in a flow
-# variant of its own with its own final stage and GDS. It stops on its own
-# check for now (78 nets lose their wires when the guides are read), so
-# sign-off and the own checks read the base variant.
+# ECO
+# The last repairs run on the routed top with its extracted parasitics, in
+# a flow variant of their own, whose final stage and GDS are the top's.
 $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top_eco.md5
 	mkdir -p $(TOP_ECO_RESULTS)
-	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
-	$(TOP_ORFS) 'DONT_USE_CELLS=$(TOP_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/pfp_top/eco.tcl \
-	  RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT=$(TOP_RESULTS)/5_route.odb ECO_OUTPUT_DIR=$(TOP_ECO_RESULTS) \
-	  ECO_GUIDES=$(TOP_RESULTS)/route.guide
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_3_routed.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_3_routed.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco 'DONT_USE_CELLS=$(TOP_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/pfp_top/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb
+$(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb $(STAMPS)/top_final.md5
 	$(TOP_ORFS) FLOW_VARIANT=eco 'DONT_USE_CELLS=$(TOP_DONT_USE)' do-finish
 	$(TOP_ORFS) FLOW_VARIANT=eco 'DONT_USE_CELLS=$(TOP_DONT_USE)' do-gds
 
