@@ -53,11 +53,149 @@ foreach inst [$block getInsts] {
   }
 }
 
-# REPAIR
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# CHAIN ENDS
+# A top chain that ends on the first stage of a synchronizer makes that
+# stage drive a port, which the crossings check refuses (u_ack_sync.first
+# on scan_out[37] after the chains were ordered by domain). Such a stage
+# trades places with the flop ahead of it in its chain.
+proc chain_source {iterm} {
+  set net [$iterm getNet]
+
+  while {1} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+
+    if {$driver eq ""} {
+      return ""
+    }
+
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+set swapped_ends 0
+
+foreach bit $::env(SCAN_CHAIN_BITS) {
+  set output_input [[$block findInst scan_out_buffer_$bit] findITerm A]
+  set last [chain_source $output_input]
+
+  if {$last eq "" || ![string match {*_sync.first*} [$last getName]]} {
+    continue
+  }
+
+  set before_last [chain_source [$last findITerm SI]]
+  set last_input [[$last findITerm SI] getNet]
+  set before_input [[$before_last findITerm SI] getNet]
+  set end_net [$output_input getNet]
+
+  [$last findITerm SI] disconnect
+  [$last findITerm SI] connect $before_input
+  [$before_last findITerm SI] disconnect
+  [$before_last findITerm SI] connect $end_net
+  $output_input disconnect
+  $output_input connect $last_input
+
+  incr swapped_ends
+  puts "Chain $bit ended on [$last getName], which now comes before [$before_last getName]"
+}
+
+# REPAIR
+# The resizer has no parasitics for the nets that it makes, so its own slew
+# repair put a BUFx2 11 um from the driver of a 145 um net and left the rest
+# of the wire on it. Each net over the slew limit instead gets a buffer
+# halfway to its farthest load, which takes over every load.
+set report $::env(RESULTS_DIR)/5_4_eco_slew.rpt
+report_check_types -max_slew -violators -scenes [lindex $::env(CORNERS) 0] > $report
+set source [open $report]
+set slew_nets {}
+
+foreach line [split [read $source] "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    utl::error FLW 961 "The timer has no pin $name from the slew report."
+  }
+
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  dict set slew_nets [$net getName] $net
+}
+
+close $source
+set slew_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+proc center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The buffers are made in the database directly, since insert_buffer
+# crashes on a load inside a module.
+dict for {name net} $slew_nets {
+  set driver ""
+  set loads {}
+
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+
+  if {$driver eq "" || ![llength $loads]} {
+    continue
+  }
+
+  lassign [center $driver] driver_x driver_y
+  set far_x $driver_x
+  set far_y $driver_y
+  set far 0
+
+  foreach iterm $loads {
+    lassign [center $iterm] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $far} {
+      set far $distance
+      set far_x $x
+      set far_y $y
+    }
+  }
+
+  set buffer [odb::dbInst_create $block $buffer_master eco_slew_$slew_buffers]
+  set output [odb::dbNet_create $block eco_slew_net_$slew_buffers]
+
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]
+  $buffer setPlacementStatus PLACED
+  incr slew_buffers
+}
+
+puts "ECO: [dict size $slew_nets] nets over the slew limit, $slew_buffers buffers halfway"
+
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 5 -allow_setup_violations -verbose
+repair_timing -hold -hold_margin 5 -verbose
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -78,9 +216,10 @@ foreach inst [$block getInsts] {
 # ROUTING
 # The router read the kept wires of unchanged nets as obstacles beside new
 # routes for every net and reported half a million violations in its first
-# pass. Every signal wire is therefore removed, and every net is routed
-# again along its global route, which the repair changed only for the nets
-# that it touched.
+# pass. Every signal wire is therefore removed, and the flow's own routing
+# stage routes every net again along its global route, which the repair
+# changed only for the nets that it touched. Routed in this session, the
+# wires came out with thousands of shorts that the router had not reported.
 set added 0
 set sized 0
 
@@ -102,24 +241,6 @@ foreach net [$block getNets] {
   }
 }
 
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-extract 5_4_eco_after
-report_state "After the ECO"
-file delete $::env(RESULTS_DIR)/5_4_eco_before.spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+file delete $::env(RESULTS_DIR)/5_4_eco_before.spef
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

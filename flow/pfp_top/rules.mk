@@ -148,13 +148,15 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/top_route.md5
 
 # ECO
 # The last repairs run on the routed top with its extracted parasitics, in
-# a flow variant of their own, whose final stage and GDS are the top's.
+# a flow variant of their own, whose routing, final stage and GDS are the
+# top's.
 $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top_eco.md5
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_3_routed.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_3_routed.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco 'DONT_USE_CELLS=$(TOP_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/pfp_top/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco
+	$(TOP_ORFS) FLOW_VARIANT=eco 'DONT_USE_CELLS=$(TOP_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb $(STAMPS)/top_final.md5
 	$(TOP_ORFS) FLOW_VARIANT=eco 'DONT_USE_CELLS=$(TOP_DONT_USE)' do-finish
