@@ -84,6 +84,26 @@ proc chain_source {iterm} {
   }
 }
 
+# The input that the flop's own output net reaches on the way to the port
+proc chain_entry {iterm} {
+  set entry $iterm
+
+  while {1} {
+    set driver ""
+    foreach candidate [[$entry getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $entry
+    }
+
+    set entry [[$driver getInst] findITerm A]
+  }
+}
+
 set swapped_ends 0
 
 foreach bit $::env(SCAN_CHAIN_BITS) {
@@ -94,17 +114,20 @@ foreach bit $::env(SCAN_CHAIN_BITS) {
     continue
   }
 
+  # The buffers on the way to the port stay in place and now follow the
+  # flop ahead. Taking the port's net instead sent the stage's output to the
+  # south edge and back (2.5 ns of slew at sign-off).
   set before_last [chain_source [$last findITerm SI]]
   set last_input [[$last findITerm SI] getNet]
   set before_input [[$before_last findITerm SI] getNet]
-  set end_net [$output_input getNet]
+  set entry [chain_entry $output_input]
 
   [$last findITerm SI] disconnect
   [$last findITerm SI] connect $before_input
   [$before_last findITerm SI] disconnect
-  [$before_last findITerm SI] connect $end_net
-  $output_input disconnect
-  $output_input connect $last_input
+  [$before_last findITerm SI] connect [[$last findITerm QN] getNet]
+  $entry disconnect
+  $entry connect $last_input
 
   incr swapped_ends
   puts "Chain $bit ended on [$last getName], which now comes before [$before_last getName]"
@@ -115,8 +138,12 @@ foreach bit $::env(SCAN_CHAIN_BITS) {
 # repair put a BUFx2 11 um from the driver of a 145 um net and left the rest
 # of the wire on it. Each net over the slew limit instead gets a buffer
 # halfway to its farthest load, which takes over every load.
+# Routing again moves a net's slew by up to 40 ps, so every net within 15%
+# of the limit is taken.
 set report $::env(RESULTS_DIR)/5_4_eco_slew.rpt
+set_max_transition 272 [current_design]
 report_check_types -max_slew -violators -scenes [lindex $::env(CORNERS) 0] > $report
+set_max_transition 320 [current_design]
 set source [open $report]
 set slew_nets {}
 
@@ -195,7 +222,7 @@ dict for {name net} $slew_nets {
 puts "ECO: [dict size $slew_nets] nets over the slew limit, $slew_buffers buffers halfway"
 
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
