@@ -118,7 +118,7 @@ recorded in ``runs/``.
        and an early grid estimate on the placed top.
      - Top IR estimate on the placed floorplan with the macro powers and
        estimated cell power, then the sign-off IR check at each level.
-     - open: the top's sign-off drop on the routed top reads 2.57% (VDD) and 2.65% (VSS) with its workload against the 2.0% share, and the shift load 0.69% and 1.81% (both estimates, ``top-route-2``); the tile passes its 0.4% share
+     - open: the top's sign-off drop on the routed top reads 2.52% (VDD) and 2.64% (VSS) with its workload against the 2.0% share, both at the west snapshot macro, and the shift load 0.69% and 1.81% (all estimates, ``top-route-3``); the tile passes its 0.4% share
    * - R9
      - The spine's trunk signals need about 42 um, not 30 um. The tile's logic
        needs 46 by 115 um at 54%, not 43 by 108 um, and the outline grows to
@@ -144,7 +144,7 @@ recorded in ``runs/``.
        shared write bus.
      - Top clock tree and hold repair, with the hold-buffer area script at
        each level.
-     - open: the banks are clocked 60 ps ahead of the registers within 33 ps, each through a BUFx12 of its own from the register tree (``top-cts-2``); on the routed top, with the chains ordered by clock leaf after the tree, 5,181 hold cells take 8.47% of the cell area against 8% (build (b) of ``top-route-2``; 7.86% in its build (a), 15.56% in ``top-route-1``)
+     - open: the banks are clocked 60 ps ahead of the registers within 33 ps, each through a BUFx12 of its own from the register tree (``top-cts-2``); on the routed top, with the hold repair now reading the test clocks too, 8,914 hold cells take 13.61% of the cell area against 8% (``top-route-3``; 8.47% in ``top-route-2`` with the functional mode alone, 15.56% in ``top-route-1``)
    * - R11
      - A SystemVerilog package (``rtl/pfp_pkg.sv``) breaks the requirement that
        the RTL is Verilog that a plain Verilog reader accepts.
