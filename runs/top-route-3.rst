@@ -217,8 +217,9 @@ flat timing, func setup at SS                   -123.7 ps                 -87.0 
 Still open
 ----------
 
-- Run the ECO of commit ``c5beea5`` and sign off its result, after a whole
-  run of the tile on its current GDS.
+- Run the ECO of commit ``c5beea5`` and sign off its result. The tile's
+  whole run on its current GDS has since passed (``SIGNOFF PASS`` on commit
+  ``7a04997``), and ``signoff run --only levels`` of the top then passed.
 - Setup into tile 7's row inputs from ``u_tap3`` (-20.9 ps), and the hold
   cells that the test clocks' repair added.
 - The static drop at the north corners, the top's cell count and the three

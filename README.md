@@ -16,10 +16,9 @@ The routed top after its ECO (left, M7 to M9 hidden) and the routed tile (right)
 
 ## Status
 
-The design is **not signed off**. The tile is routed and passed its whole
-sign-off run (`SIGNOFF PASS`, commit `a27b0bb`); it was routed again since,
-with the same netlist, LEF and Liberty views, and that GDS has not had its
-own whole run yet. The top is routed, repaired by an ECO stage on its routed
+The design is **not signed off**. The tile is routed and passes its whole
+sign-off run (`SIGNOFF PASS` on commit `7a04997`, on the tile's current
+GDS, with the figures of `runs/tile-route-1.rst`). The top is routed, repaired by an ECO stage on its routed
 database, has its GDS and has been through its whole sign-off run, which
 ends in `SIGNOFF FAIL` (run `top-route-3`); its misses are listed below and
 in `signoff/pending`. The RTL is frozen at commit `c8b990b`; the later
@@ -85,7 +84,8 @@ What is open:
   and 42 on the row-bit wires to the taps, which routing again moved over
   the limit (up to 0.36 ns against 0.32); one clock pin at 85.8 ps at TT
   against 60; static drop 2.52% and 2.64% against the 2.0% share; the levels
-  check, since the tile's current GDS has had no whole run of its own.
+  check, since the tile's current GDS had no whole run of its own then (it
+  has one now, and the levels check alone passes).
 - The ECO of commit `c5beea5`, which answers the slew pins and the hold
   path, has not been run.
 - Hold buffers at the top take 13.61% of its cell area, against 8%; the
