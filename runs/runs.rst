@@ -25,6 +25,7 @@ run                        commit    stage reached  WNS (ps)   TNS     hold     
 ``top-route-2a`` (f)       5827c1c   sign-off FAIL  -59.4      -1564   -36.8     0         0      4,424 um2
 ``top-route-2b`` (f)       970cf9a   sign-off FAIL  -51.4      -2812   -45.7     0         0      4,462 um2
 ``top-route-3`` (g)        47d88f1   sign-off FAIL  -20.9      -227    -0.45     0         0      4,797 um2
+``top-route-4`` (g)        c5beea5   sign-off FAIL  -36.7      -1243   +0.34     0         0      4,878 um2
 =========================  ========  =============  =========  ======  ========  ========  =====  ===========
 
 The top's cell area leaves out the 18 macros. (b) hold as repaired by the
@@ -41,6 +42,8 @@ inputs still count from an ideal clock and miss by about 1.1 ns. Both are
 recorded in ``top-route-2.rst``, as builds (a) and (b); (b) is (a) from its
 tree stage on, with two changes.
 (g) the top after its ECO stage, in the flow variant ``eco``; hold is the
-worst of every mode at FF (one endpoint, the same path in each mode). The
+worst of every mode at FF (in ``top-route-3`` one endpoint, the same path
+in each mode). The
 ECO itself is recorded in ``top-route-3.rst`` with its first version,
-whose in-session routing left shorts.
+whose in-session routing left shorts. ``top-route-4`` is the second
+version of the ECO on the same routed top.

@@ -233,7 +233,10 @@ close $source
 puts [format "Tile insertion delay %.1f ps" $tile_latency]
 
 # The tree builder gives each tile a leaf net of its own, so each tile is
-# delayed on its own.
+# delayed on its own. The target lies 35 ps after the tap mean less the
+# insertion delay: at sign-off of top-route-4 the tile pins arrived about
+# 35 ps earlier than this estimate had them, setup into tiles 6 and 7
+# missed by 36.7 ps, and hold at the row pins had 128 ps to spare at FF.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "pfp_tile" || ![regexp {u_tile([0-7])$} [$inst getName] -> tile]} {
     continue
@@ -241,7 +244,7 @@ foreach inst [$block getInsts] {
 
   set tap [dict get $tap_arrivals [expr {$tile / 2}]]
   set tap_mean [expr {[tcl::mathop::+ {*}$tap] / [llength $tap]}]
-  set target [expr {$tap_mean - $tile_latency}]
+  set target [expr {$tap_mean - $tile_latency + 35.0}]
   set iterm [$inst findITerm clk]
   set buffers [delay_to [list $iterm] $target]
   puts [format "%s with %d buffers, clock pin arrival %.1f ps against %.1f (tap mean %.1f)" \
@@ -500,7 +503,10 @@ puts "Hung $moved port and tap registers from other tree nets, $moved_leaf_count
 # The tree builder can put a register on a leaf whose other sinks are far
 # away: u_tap3's tile_rst_n sat 115 um from the rest of its leaf and saw
 # 137 ps of clock slew at TT, against 60 ps. A register more than 50 um from
-# its leaf's driver gets a buffer beside it on the same net.
+# its leaf's driver gets a buffer beside it on the same net. So does a
+# register hung from a trunk net that spans more than 80 um: u_tap0's
+# tile_seed[14] sat 46 um from the driver of a 130 um trunk and saw 91.6 ps
+# at TT.
 set far_sinks 0
 
 foreach net [$block getNets] {
@@ -510,12 +516,21 @@ foreach net [$block getNets] {
 
   set driver ""
   set sinks {}
+  set trunk 0
+  set xs {}
+  set ys {}
 
   foreach iterm [$net getITerms] {
+    lassign [location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+
     if {[$iterm isOutputSignal]} {
       set driver $iterm
     } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
       lappend sinks $iterm
+    } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set trunk 1
     }
   }
 
@@ -523,11 +538,13 @@ foreach net [$block getNets] {
     continue
   }
 
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
   lassign [location $driver] driver_x driver_y
 
   foreach iterm $sinks {
     lassign [location $iterm] sink_x sink_y
-    if {(abs($sink_x - $driver_x) + abs($sink_y - $driver_y)) / double($dbu) > 50.0} {
+    if {(abs($sink_x - $driver_x) + abs($sink_y - $driver_y)) / double($dbu) > 50.0 || ($trunk && $span > 80.0)} {
       add_buffer [list $iterm] BUFx4_ASAP7_75t_L
       incr far_sinks
     }
@@ -536,6 +553,70 @@ foreach net [$block getNets] {
 
 estimate_parasitics -placement
 puts "Gave $far_sinks registers far from their leaf driver a buffer beside them."
+
+# GATED GROUPS
+# The tree builder balances the net behind each clock gate on its own, and
+# the gates near the root came out early. At sign-off of top-route-4 the
+# head's slot registers were 80 ps and the gather registers about 100 ps
+# ahead of the core mean at SS, the queue entries 50 ps, and the paths out
+# of them into the taps and the output queue held about 5,900 of its 9,659
+# hold buffers. The clock pin of every gate whose registers are on average
+# more than 25 ps ahead of their domain's mean is delayed by the difference.
+# This comes after the SRAM, tile and register moves, which change the
+# means, and ahead of the test clock balance, which reads them.
+proc gated_registers {gate} {
+  set nets [list [[$gate findITerm GCLK] getNet]]
+
+  foreach output [tree_of [lindex $nets 0]] {
+    lappend nets [$output getNet]
+  }
+
+  set registers {}
+
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" \
+        && [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend registers $iterm
+      }
+    }
+  }
+
+  return $registers
+}
+
+set means [register_means]
+set delayed_gates 0
+
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+
+  set registers [gated_registers $inst]
+  set clock_pin [$inst findITerm CLK]
+  set clock [lindex [dict keys [::clock_arrival::at_vertex [lindex [[iterm_pin $clock_pin] vertices] 0] rise]] 0]
+
+  if {![llength $registers] || ![dict exists $means $clock]} {
+    continue
+  }
+
+  set arrivals [lmap iterm $registers { slow_arrival [iterm_pin $iterm] }]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set gap [expr {[dict get $means $clock] - $mean}]
+
+  if {$gap <= 25.0} {
+    continue
+  }
+
+  # delay_to stops 15 ps short of its target
+  set buffers [delay_to [list $clock_pin] [expr {[latest [list $clock_pin]] + $gap + 15.0}]]
+  incr delayed_gates
+  puts [format "Clock gate %s: %d registers %.1f ps ahead of the %s mean, %d buffers on its clock pin" \
+    [$inst getName] [llength $registers] $gap $clock $buffers]
+}
+
+puts "Delayed $delayed_gates clock gates."
 register_means
 
 # TEST CLOCK BALANCE
