@@ -163,7 +163,34 @@ set means [register_means]
 # clocked 60 ps ahead of the registers: their address and data come from top
 # registers with plenty of setup slack, and the early clock gives the 50 ps
 # of hold at their inputs without hold buffers. The snapshot macros are
-# clocked with the registers.
+# clocked with the registers. The own buffer and its wire take about 30 ps
+# of the gap.
+
+# The tree net whose driver arrives no later than the limit and nearest
+# below the target, where one ps of arrival counts as much as 2 um of wire
+proc sram_driver {root target limit sram_x sram_y} {
+  set best ""
+  set best_score 1e9
+
+  foreach driver [tree_of $root] {
+    set arrival [slow_arrival [iterm_pin $driver]]
+    if {$arrival eq "" || $arrival > $limit} {
+      continue
+    }
+
+    lassign [location $driver] driver_x driver_y
+    set distance [expr {(abs($driver_x - $sram_x) + abs($driver_y - $sram_y)) / double($::dbu)}]
+    set score [expr {$target - $arrival + 0.5 * $distance}]
+
+    if {$score < $best_score} {
+      set best_score $score
+      set best $driver
+    }
+  }
+
+  return $best
+}
+
 foreach entry $::sram_clock_pins {
   lassign $entry iterm net_name
   set root [$block findNet $net_name]
@@ -176,32 +203,52 @@ foreach entry $::sram_clock_pins {
   }
 
   lassign [location $iterm] sram_x sram_y
-  set best ""
-  set best_score 1e9
-
-  # The own buffer and its wire take about 30 ps of the gap
-  foreach driver [tree_of $root] {
-    set arrival [slow_arrival [iterm_pin $driver]]
-    if {$arrival eq "" || $arrival > $target - 50.0} {
-      continue
-    }
-
-    # One ps of arrival counts as much as 2 um of wire
-    lassign [location $driver] driver_x driver_y
-    set distance [expr {(abs($driver_x - $sram_x) + abs($driver_y - $sram_y)) / double($dbu)}]
-    set score [expr {$target - $arrival + 0.5 * $distance}]
-
-    if {$score < $best_score} {
-      set best_score $score
-      set best $driver
-    }
-  }
-
+  set best [sram_driver $root $target [expr {$target - 50.0}] $sram_x $sram_y]
   set tree_net [expr {$best eq "" ? $root : [$best getNet]}]
   $iterm connect $tree_net
 
   if {$best ne ""} {
     add_buffer [list $iterm] BUFx12_ASAP7_75t_L [location $best]
+    set own_buffer [$block findInst clock_balance_$::balance_buffers]
+  }
+
+  # A second buffer beside a pin far from its driver. The SRAM clock pins
+  # hung 38 to 217 um from their buffers at the tap points, and at sign-off
+  # of top-route-4 the tableau banks' pins saw 145 ps of slew and 64 ps of
+  # wire delay at FF, which the estimate here had not shown: the banks were
+  # clocked with the registers instead of 60 ps ahead, and their write data
+  # took 868 hold buffers.
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      lassign [location $candidate] driver_x driver_y
+      if {(abs($driver_x - $sram_x) + abs($driver_y - $sram_y)) / double($dbu) > 30.0} {
+        add_buffer [list $iterm] BUFx12_ASAP7_75t_L
+      }
+    }
+  }
+
+  estimate_parasitics -placement
+
+  # The wire to a far pin can leave it late, and delay buffers only add. The
+  # own buffer then moves to a tree net earlier by the excess, twice at most.
+  for {set try 0} {$try < 2 && $best ne ""} {incr try} {
+    set late [expr {[latest [list $iterm]] - $target}]
+    if {$late <= 15.0} {
+      break
+    }
+
+    set earlier [sram_driver $root $target [expr {[slow_arrival [iterm_pin $best]] - $late}] $sram_x $sram_y]
+    if {$earlier eq ""} {
+      break
+    }
+
+    set best $earlier
+    set tree_net [$best getNet]
+    [$own_buffer findITerm A] disconnect
+    [$own_buffer findITerm A] connect $tree_net
+    lassign [location $best] x y
+    $own_buffer setLocation $x $y
+    estimate_parasitics -placement
   }
 
   estimate_parasitics -placement
