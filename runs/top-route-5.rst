@@ -1,0 +1,67 @@
+Top route 5: early clock gates and SRAM clock pins in the tree stage
+====================================================================
+
+This build of the top starts again from its placed database (unchanged
+since ``top-route-3``) with the tree stage of commit ``49e75f4``, which
+answers the hold-cell causes read in ``top-route-4.rst``. The tile did not
+change. It was built on 12 threads.
+
+Changes
+-------
+
+- Early clock gates. Every clock gate whose registers arrive on average
+  more than 25 ps ahead of their domain's mean gets delay buffers ahead of
+  its clock pin, after the SRAM, tile and register moves::
+
+    Clock gate u_head.gen_slot\[0\].u_gate.gate: 128 registers 59.4 ps ahead of the clk_core mean, 2 buffers on its clock pin
+    Clock gate u_head.gen_slot\[2\].u_gate.gate: 128 registers 58.6 ps ahead of the clk_core mean, 2 buffers on its clock pin
+    Clock gate u_head.gen_slot\[3\].u_gate.gate: 128 registers 25.7 ps ahead of the clk_core mean, 1 buffers on its clock pin
+    Clock gate u_pulse_merge.gen_entry\[1\].u_gate.gate: 256 registers 53.8 ps ahead of the clk_core mean, 2 buffers on its clock pin
+    Clock gate u_pulse_merge.gen_entry\[3\].u_gate.gate: 256 registers 47.8 ps ahead of the clk_core mean, 2 buffers on its clock pin
+    Clock gate u_pulse_merge.gen_entry\[6\].u_gate.gate: 256 registers 50.6 ps ahead of the clk_core mean, 2 buffers on its clock pin
+    Clock gate u_pulse_merge.u_gate_gather.gate: 254 registers 72.6 ps ahead of the clk_core mean, 3 buffers on its clock pin
+
+  The core mean rose from 706 to 719 ps at SS (estimate).
+- SRAM clock pins. Each gets a second BUFx12 beside it when its own buffer
+  at the tree net is more than 30 um away, and the own buffer moves to an
+  earlier tree net when the pin is still more than 15 ps late. With the
+  second buffer alone, the estimate showed the tableau banks up to 53 ps
+  and the snapshot write clocks up to 128 ps late, which the previous runs
+  had hidden in the unbuffered wire; after the move every tableau bank is
+  within 18 ps of its target (60 ps ahead of the mean) and both snapshot
+  write clocks within 14 ps of the mean.
+- Tile clock pins aim 35 ps after the tap mean less the tile's insertion
+  delay (setup into tiles 6 and 7, ``top-route-4``).
+- A register on a trunk net more than 80 um long gets a buffer of its own
+  (``u_tap0/tile_seed[14]``, 91.6 ps of clock slew in ``top-route-4``).
+
+Tree stage and global route
+---------------------------
+
+Hold cells, counted by the pin that each one delays (``hold<N>`` cells of
+the database, followed forward)::
+
+  stage                  top-route-3   top-route-5
+  after the tree               6,877         3,556
+  after global route           7,949         4,684
+
+After the tree, the write data of the tableau banks takes none (868
+before), the taps' data inputs 1,283 (2,125) and the output queue's data
+inputs 250 (1,634). The register port's core-side registers still take
+669, the test-mode holds between the domains' trees that are balanced at
+SS only.
+
+Global route had no overflow (1,012,574 um). Read with ``func.sdc`` alone
+at SS and FF with global-route parasitics, hold is met at both corners
+and no slew is over the limit; setup misses by 22.3 ps at 110 endpoints,
+105 of them ``corr_ready`` into ``u_pulse_merge.out_data``. The rows into
+tiles 6 and 7 pass. The rise of the core mean moves the port budgets,
+which count from it, 13 ps later, and the 256 enables that ``corr_ready``
+drives already missed by 14 ps in ``top-route-4``.
+
+Not yet run
+-----------
+
+Detailed routing, the ECO stage, the GDS, the sign-off run and the own
+checks of this build had not finished when this record was written, so
+the top's signed-off figures remain those of ``top-route-4``.

@@ -20,34 +20,35 @@ The design is **not signed off**. The tile is routed and passes its whole
 sign-off run (`SIGNOFF PASS` on commit `7a04997`, on the tile's current
 GDS, with the figures of `runs/tile-route-1.rst`). The top is routed, repaired by an ECO stage on its routed
 database, has its GDS and has been through its whole sign-off run, which
-ends in `SIGNOFF FAIL` (run `top-route-3`); its misses are listed below and
+ends in `SIGNOFF FAIL` (run `top-route-4`); its misses are listed below and
 in `signoff/pending`. The RTL is frozen at commit `c8b990b`; the later
 changes (a simulation-only assertion in the tile and a head flop on each
 tile chain at the top) are described in the specification under RTL freeze.
 
 Tile figures come from the sign-off run of commit `a27b0bb` on the tile
 built at commit `8afb75c`, with the same figures as `runs/tile-route-1.rst`.
-Top figures come from the whole sign-off run of the top built by the flow
-of commit `47d88f1` (`runs/top-route-3.rst`), and from the project's own
-checks on the same databases. Commit `c5beea5` changes the ECO stage for
-the misses of that run and has not been run yet. Function figures come from
-the sign-off function checks of both levels. A clean clone of commit
-`47d88f1` passed `make ci` with an empty home folder in 17 minutes.
+Top figures come from the whole sign-off run of the top routed by the flow
+of commit `47d88f1` and repaired by the ECO stage of commit `c5beea5`
+(`runs/top-route-4.rst`), and from the project's own checks on the same
+databases. The tree stage of commit `49e75f4` changes the clock tree for the
+hold cells of that run; its build had reached detailed routing, with the
+figures of `runs/top-route-5.rst` at global route, and has not been signed
+off. Function figures come from the sign-off function checks of both levels.
 
 | target (specification) | measured | run |
 |---|---|---|
 | one layer per 32 cycles | `layer_cycles` 32 | bench, sustained run |
 | first correction word within 11 core cycles | `first_word_latency` 7 | bench, sustained run |
 | tile about 21,000 cells | 20,516 synthesized, 19,464 logic cells routed | `tile-route-1` |
-| top about 10,000 own cells | 20,306 synthesized cells with the 18 macros | `top-route-3` (open) |
+| top about 10,000 own cells | 20,306 synthesized cells with the 18 macros | `top-route-4` (open) |
 | 888.8 ps at SS, tile, every mode | setup +33.4 ps, hold +8.4 ps at FF | `tile-route-1` |
-| 888.8 ps at SS, top | setup -20.9 ps in `func` (36 endpoints, TNS -0.227 ns) at tile 7's row inputs; hold -0.45 ps at FF on one path in every mode; `shift` and `capture` otherwise met | `top-route-3` (open) |
+| 888.8 ps at SS, top | setup -36.7 ps in `func` (111 endpoints, TNS -1.243 ns), 94 of them at the row inputs of tiles 6 and 7; hold met in every mode (+0.34 ps at FF); `shift` and `capture` met | `top-route-4` (open) |
 | tile utilization 54% | 53.7% placed, 58.2% routed with the tree and hold buffers | `tile-place-1`, `tile-route-1` |
 | gaps between tiles at most 10 um | 4.06 um | `top-check` on the placed top |
-| SLVT at most 28% of cells | tile 0.42%; top 1.11% (397 of 35,820 cells) | `checks/slvt_share.tcl` |
+| SLVT at most 28% of cells | tile 0.42%; top 0.97% (359 of 36,844 cells) | `checks/slvt_share.tcl` |
 | static IR, tile share 0.4% | 0.231% VDD, 0.221% VSS (workload); shift 0.035% (estimate) | `tile-route-1`, `checks/shift_ir.tcl` |
-| static IR, top share 2.0% | workload 2.52% VDD, 2.64% VSS; shift load 0.69% VDD, 1.81% VSS (estimates) | `top-route-3` (open), `checks/shift_ir.tcl` |
-| hold buffers under 8% of cell area | tile 3.81%; top 13.61% (8,914 hold cells, 653.0 of 4,797.0 um2) | `checks/hold_buffer_area.tcl` (top open) |
+| static IR, top share 2.0% | workload 2.52% VDD, 2.64% VSS (`top-route-4`); shift load 0.69% VDD, 1.81% VSS (`top-route-3`); estimates | `top-route-4` (open), `checks/shift_ir.tcl` |
+| hold buffers under 8% of cell area | tile 3.81%; top 14.52% (9,675 hold cells, 708.5 of 4,878.4 um2) | `checks/hold_buffer_area.tcl` on `top-route-4` (top open) |
 | coverage 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 | mutants caught | tile 30 of 30; top 3 survivors, within the bars | sign-off mutants |
 | shift with the real stagger, every chain | routed tile 4 chains, 3,597 bits; routed top 39 chains, 35,446 bits | `tests/shift/run.sh` |
@@ -77,22 +78,23 @@ What is closed:
 
 What is open:
 
-- Sign-off of the top (`runs/top-route-3.rst`). Its whole run passes 25
-  checks and fails these: setup in `func` by 20.9 ps into tile 7's row
-  inputs; hold at FF by 0.45 ps on one path; slew on 47 pins, five of them
-  on top chain 37, whose end the ECO moved by taking the port buffer's net,
-  and 42 on the row-bit wires to the taps, which routing again moved over
-  the limit (up to 0.36 ns against 0.32); one clock pin at 85.8 ps at TT
-  against 60; static drop 2.52% and 2.64% against the 2.0% share; the levels
-  check, since the tile's current GDS had no whole run of its own then (it
-  has one now, and the levels check alone passes).
-- The ECO of commit `c5beea5`, which answers the slew pins and the hold
-  path, has not been run.
-- Hold buffers at the top take 13.61% of its cell area, against 8%; the
-  repair that now reads the test clocks added most of the rise, and the
-  paths that took them have not been read.
-- Flat timing across the hierarchy fails (`func` setup -87.0 ps into tile
-  7, input hold in `shift` at -45.4 ps where sign-off's own run passes).
+- Sign-off of the top (`runs/top-route-4.rst`). Its whole run passes 26
+  checks, levels among them, and fails these: setup in `func` by 36.7 ps,
+  at the row inputs of tiles 6 and 7 and from `corr_ready`; slew on 14 pins
+  of the row-bit wires to the taps (up to 0.35 ns against 0.32); one clock
+  pin at 91.6 ps at TT against 60; static drop 2.52% and 2.64% against the
+  2.0% share.
+- Hold buffers at the top take 14.52% of its cell area, against 8%. Most
+  delay paths out of clock gates that the tree builder left 50 to 100 ps
+  early, and the tableau banks' write data, whose clock pins hung far from
+  their buffers. The tree stage of commit `49e75f4` answers both (3,556
+  hold cells after the tree, 6,877 before) and moves the tile clocks for the
+  setup misses; its build has not been routed to GDS and signed off, and at
+  global route `corr_ready` into the output register misses setup by 22 ps
+  (`runs/top-route-5.rst`).
+- Flat timing across the hierarchy fails on `top-route-3` (`func` setup
+  -87.0 ps into tile 7, input hold in `shift` at -45.4 ps where sign-off's
+  own run passes); it was not run on `top-route-4`.
 - The top's own cell count is twice the specification's estimate.
 - Three mutant survivors at the top (`runs/function-2.rst`).
 
@@ -104,8 +106,9 @@ Known weaknesses, found by reading the results and the RTL, not yet acted on:
   empty, because the placer pulls cells toward the pin edge.
 - At the top, the slot muxes and head registers of the right-hand bank pairs
   drift into the spine, since no region holds them in their channel.
-- The snapshot macros' write clocks arrive 50 to 80 ps after the
-  registers' mean, because the tree nets early enough were far from them.
+- In the test modes the register and readout trees are balanced against
+  the core tree at SS only; at FF the register tree arrives about 150 ps
+  earlier, and the paths between them take about 1,100 hold cells.
 - The tile's chain order ignores where the scan ports are, so chain-end wires
   can reach about 60 um.
 - The test clock muxes are plain logic (ASAP7 has no clock mux cell), so the
