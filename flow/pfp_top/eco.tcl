@@ -221,6 +221,62 @@ dict for {name net} $slew_nets {
 
 puts "ECO: [dict size $slew_nets] nets over the slew limit, $slew_buffers buffers halfway"
 
+# INPUT PORT REGISTERS
+# The input budgets count from the registers' mean clock arrival, which the
+# timer takes late, and a register below the mean captures early: corr_ready
+# reached the output queue's enables with -14 ps at sign-off of top-route-4,
+# while the same registers had 127 ps to spare toward corr_data. A register
+# that misses setup from an input port, and whose own paths have 60 ps to
+# spare, takes a buffer ahead of its clock pin for each 15 ps that it
+# misses, three at most.
+set port_inputs [get_ports -filter "direction == input" {cmd_* corr_* snap_* reg_*}]
+
+# The registers are chosen before the netlist changes, since a change
+# invalidates the timer's path list.
+set skew_registers {}
+
+foreach path [find_timing_paths -path_delay max -from $port_inputs -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
+  set register [[sta::sta_to_db_pin [get_property $path endpoint]] getInst]
+  if {[$register findITerm CLK] ne "NULL"} {
+    set slack [get_property $path slack]
+    set name [$register getName]
+    if {![dict exists $skew_registers $name] || $slack < [dict get $skew_registers $name]} {
+      dict set skew_registers $name $slack
+    }
+  }
+}
+
+dict for {name slack} $skew_registers {
+  set onward [find_timing_paths -path_delay max -from [sta::find_pin $name/CLK] -group_path_count 1 -sort_by_slack]
+  if {[llength $onward] && [get_property [lindex $onward 0] slack] < 60.0} {
+    dict unset skew_registers $name
+  }
+}
+
+set clock_buffers 0
+set clock_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+dict for {name slack} $skew_registers {
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  lassign [center $clock_pin] x y
+
+  for {set count 0} {$count < min(3, int(ceil(-$slack / 15.0)))} {incr count} {
+    set buffer [odb::dbInst_create $block $clock_master eco_clock_$clock_buffers]
+    set output [odb::dbNet_create $block eco_clock_net_$clock_buffers]
+    $output setSigType CLOCK
+    set clock_net [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $output
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr clock_buffers
+  }
+}
+
+puts "ECO: [dict size $skew_registers] registers behind input ports take $clock_buffers clock buffers"
+
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
