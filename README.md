@@ -34,6 +34,8 @@ databases. The tree stage of commit `49e75f4` changes the clock tree for the
 hold cells of that run; its build had reached detailed routing, with the
 figures of `runs/top-route-5.rst` at global route, and has not been signed
 off. Function figures come from the sign-off function checks of both levels.
+A clean clone of commit `d076e24` passed `make ci` with an empty home folder
+in 20 minutes.
 
 | target (specification) | measured | run |
 |---|---|---|
