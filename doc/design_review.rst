@@ -144,7 +144,7 @@ recorded in ``runs/``.
        shared write bus.
      - Top clock tree and hold repair, with the hold-buffer area script at
        each level.
-     - open: on the routed top of ``top-route-4`` 9,675 hold cells take 14.52% of the cell area against 8%; the banks' clock pins hung up to 217 um from their own buffers and arrived with the registers instead of 60 ps ahead (868 cells on the write data), and gated groups near the tree's root ran 50 to 100 ps early (about 5,900 cells). The tree stage of commit ``49e75f4`` puts a buffer beside each SRAM clock pin and delays early clock gates: 3,556 hold cells after the tree, none on the write data (6,877 before), not yet routed and signed off (``top-route-5``)
+     - open: on the routed top of ``top-route-4`` 9,675 hold cells take 14.52% of the cell area against 8%; the banks' clock pins hung up to 217 um from their own buffers and arrived with the registers instead of 60 ps ahead (868 cells on the write data), and gated groups near the tree's root ran 50 to 100 ps early (about 5,900 cells). The tree stage of commit ``49e75f4`` puts a buffer beside each SRAM clock pin and delays early clock gates: 3,556 hold cells after the tree, none on the write data (6,877 before), and 10.34% after the ECO's hold repair, not yet signed off (``top-route-5``)
    * - R11
      - A SystemVerilog package (``rtl/pfp_pkg.sv``) breaks the requirement that
        the RTL is Verilog that a plain Verilog reader accepts.

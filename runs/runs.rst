@@ -26,7 +26,7 @@ run                        commit    stage reached  WNS (ps)   TNS     hold     
 ``top-route-2b`` (f)       970cf9a   sign-off FAIL  -51.4      -2812   -45.7     0         0      4,462 um2
 ``top-route-3`` (g)        47d88f1   sign-off FAIL  -20.9      -227    -0.45     0         0      4,797 um2
 ``top-route-4`` (g)        c5beea5   sign-off FAIL  -36.7      -1243   +0.34     0         0      4,878 um2
-``top-route-5`` (h)        49e75f4   global route   -22.3      n/a     met       0         n/a    n/a
+``top-route-5`` (h)        49e75f4   detail route   -22.2      -176    -40.7     0         0      4,476 um2
 =========================  ========  =============  =========  ======  ========  ========  =====  ===========
 
 The top's cell area leaves out the 18 macros. (b) hold as repaired by the
@@ -48,6 +48,7 @@ in each mode). The
 ECO itself is recorded in ``top-route-3.rst`` with its first version,
 whose in-session routing left shorts. ``top-route-4`` is the second
 version of the ECO on the same routed top.
-(h) setup and hold in a session with ``func.sdc`` alone at SS and FF with
-global-route parasitics; the build's detailed route, ECO and sign-off had
-not finished when it was recorded.
+(h) the routed database before its ECO, read by the ECO stage's own
+extraction with the flow's constraints (``func`` and the test clocks); the
+ECO's routing and the build's sign-off had not finished when it was
+recorded.

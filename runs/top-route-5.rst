@@ -59,9 +59,35 @@ tiles 6 and 7 pass. The rise of the core mean moves the port budgets,
 which count from it, 13 ps later, and the 256 enables that ``corr_ready``
 drives already missed by 14 ps in ``top-route-4``.
 
+Detailed route and the ECO
+--------------------------
+
+Detailed routing ended with no violation after 50 minutes on 12 threads
+(954,599 um).
+The routed database then held 4,684 hold cells, 341.5 of 4,475.9 um2 of
+standard-cell area (7.63%, counted by name in the database, not yet by
+``checks/hold_buffer_area.tcl``; ``top-route-4`` had 9,659). The ECO
+stage of commit ``b2a6d1a`` read it with its own extraction::
+
+  Before the ECO: setup -22.2 ps (TNS -175.8 ps), hold -40.7 ps (TNS -2352.4 ps), 61 slew and 0 capacitance violations
+  ECO: 322 nets over the slew limit, 322 buffers halfway
+  ECO: 0 registers behind input ports take 0 clock buffers
+
+``corr_ready`` met setup once routed; the 20 setup misses were row inputs
+of tiles 6 and 7, which the ECO repaired by sizing 42 cells (+3.1 ps in
+its own view). Hold missed at 836 endpoints, as in ``top-route-4``
+(-40.1 ps), where global route had read it as met. Its repair added 1,910
+hold cells, 1,126 of them on the output queue's data inputs and 414 on the
+taps', which brings the share to 10.34% (6,594 cells, 480.7 of
+4,648.5 um2, ahead of the ECO's routing). The resizer's log reports one
+buffer and a single ``final`` row for this repair, which does not match
+the database; the log line is not a count to rely on. Why the routed
+output queue's holds miss by about 40 ps where the estimate has them met
+has not been read yet.
+
 Not yet run
 -----------
 
-Detailed routing, the ECO stage, the GDS, the sign-off run and the own
-checks of this build had not finished when this record was written, so
-the top's signed-off figures remain those of ``top-route-4``.
+The ECO's routing, the GDS, the sign-off run and the own checks of this
+build had not finished when this record was written, so the top's
+signed-off figures remain those of ``top-route-4``.

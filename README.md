@@ -31,9 +31,9 @@ Top figures come from the whole sign-off run of the top routed by the flow
 of commit `47d88f1` and repaired by the ECO stage of commit `c5beea5`
 (`runs/top-route-4.rst`), and from the project's own checks on the same
 databases. The tree stage of commit `49e75f4` changes the clock tree for the
-hold cells of that run; its build had reached detailed routing, with the
-figures of `runs/top-route-5.rst` at global route, and has not been signed
-off. Function figures come from the sign-off function checks of both levels.
+hold cells of that run; its build was routed with 0 violations and was in
+its ECO stage at the time of writing (`runs/top-route-5.rst`), and has not
+been signed off. Function figures come from the sign-off function checks of both levels.
 A clean clone of commit `d076e24` passed `make ci` with an empty home folder
 in 20 minutes.
 
@@ -91,9 +91,10 @@ What is open:
   early, and the tableau banks' write data, whose clock pins hung far from
   their buffers. The tree stage of commit `49e75f4` answers both (3,556
   hold cells after the tree, 6,877 before) and moves the tile clocks for the
-  setup misses; its build has not been routed to GDS and signed off, and at
-  global route `corr_ready` into the output register misses setup by 22 ps
-  (`runs/top-route-5.rst`).
+  setup misses. Its routed database held 7.63% before the ECO, whose
+  extraction then found hold misses of up to 40.7 ps at 836 endpoints that
+  global route had read as met; their repair brings the share to 10.34%
+  (`runs/top-route-5.rst`). That build has not been signed off.
 - Flat timing across the hierarchy fails on `top-route-3` (`func` setup
   -87.0 ps into tile 7, input hold in `shift` at -45.4 ps where sign-off's
   own run passes); it was not run on `top-route-4`.
