@@ -63,8 +63,7 @@ Detailed route and the ECO
 --------------------------
 
 Detailed routing ended with no violation after 50 minutes on 12 threads
-(954,599 um).
-The routed database then held 4,684 hold cells, 341.5 of 4,475.9 um2 of
+(954,599 um). The routed database then held 4,684 hold cells, 341.5 of 4,475.9 um2 of
 standard-cell area (7.63%, counted by name in the database, not yet by
 ``checks/hold_buffer_area.tcl``; ``top-route-4`` had 9,659). The ECO
 stage of commit ``b2a6d1a`` read it with its own extraction::
@@ -81,9 +80,25 @@ hold cells, 1,126 of them on the output queue's data inputs and 414 on the
 taps', which brings the share to 10.34% (6,594 cells, 480.7 of
 4,648.5 um2, ahead of the ECO's routing). The resizer's log reports one
 buffer and a single ``final`` row for this repair, which does not match
-the database; the log line is not a count to rely on. Why the routed
-output queue's holds miss by about 40 ps where the estimate has them met
-has not been read yet.
+the database; the log line is not a count to rely on. The routed database
+was then read once more in a session of its own, with an extraction of the
+same rules written and read for each corner. Mean clock arrival at SS::
+
+  group                          top-route-4 (final)   top-route-5 (routed, before the ECO)
+  u_head.gen_slot                        623                 653
+  u_pulse_merge.gen_entry                646                 663
+  u_pulse_merge.gather_even/odd      593 / 603           669 / 682
+  u_pulse_merge.out_data                 698                 698
+  u_tap0..3/gen_slot                 694 to 726          681 to 720
+
+The delayed groups moved 17 to 79 ps later, but once routed they still
+arrive 35 to 67 ps ahead of the registers they feed: the tree stage
+balanced them on its placement estimate, which reads these gated branches
+slower than the extraction does. The output queue's entries are 35 ps ahead
+of ``out_data`` (125 hold misses into it at FF in ``func``), and the head's
+slots 30 to 67 ps ahead of the taps of pairs 0 and 1 (143 misses). The next
+step is to balance the gates again in the ECO stage, from its own
+extraction, before its hold repair.
 
 Not yet run
 -----------
