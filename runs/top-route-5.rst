@@ -96,9 +96,19 @@ arrive 35 to 67 ps ahead of the registers they feed: the tree stage
 balanced them on its placement estimate, which reads these gated branches
 slower than the extraction does. The output queue's entries are 35 ps ahead
 of ``out_data`` (125 hold misses into it at FF in ``func``), and the head's
-slots 30 to 67 ps ahead of the taps of pairs 0 and 1 (143 misses). The next
-step is to balance the gates again in the ECO stage, from its own
-extraction, before its hold repair.
+slots 30 to 67 ps ahead of the taps of pairs 0 and 1 (143 misses).
+
+The ECO stage of commit ``89d048f`` therefore balances the clock gates
+again from its own extraction, ahead of its repairs: each gate whose
+registers arrive more than 15 ps ahead of their domain's mean at SS gets a
+BUFx4 ahead of its clock pin for each 15 ps. Tried in a session of its own
+on this routed database (``func`` at FF, same extraction), it delayed 12
+gates with 18 buffers::
+
+  before: setup -22.2 ps, hold -40.7 ps, 335 hold endpoints, hold TNS -1966.8 ps
+  after: setup -22.2 ps, hold -40.7 ps, 88 hold endpoints, hold TNS -654.5 ps
+
+It has not yet run as part of the flow.
 
 Not yet run
 -----------

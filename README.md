@@ -94,7 +94,11 @@ What is open:
   setup misses. Its routed database held 7.63% before the ECO, whose
   extraction then found hold misses of up to 40.7 ps at 836 endpoints that
   global route had read as met; their repair brings the share to 10.34%
-  (`runs/top-route-5.rst`). That build has not been signed off.
+  (`runs/top-route-5.rst`). That build has not been signed off. Read with
+  extraction, its clock gates still arrive 35 to 67 ps early once routed;
+  the ECO stage of commit `89d048f` balances them again from its own
+  extraction (335 hold misses to 88 in a trial on that database) and has
+  not yet run in the flow.
 - Flat timing across the hierarchy fails on `top-route-3` (`func` setup
   -87.0 ps into tile 7, input hold in `shift` at -45.4 ps where sign-off's
   own run passes); it was not run on `top-route-4`.
