@@ -113,6 +113,7 @@ It has not yet run as part of the flow.
 Not yet run
 -----------
 
-The ECO's routing, the GDS, the sign-off run and the own checks of this
-build had not finished when this record was written, so the top's
-signed-off figures remain those of ``top-route-4``.
+The flow's routing stage routed the ECO's database with no violation. Its
+final stage, the GDS, the sign-off run and the own checks of this build
+had not finished when this record was written, so the top's signed-off
+figures remain those of ``top-route-4``.

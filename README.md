@@ -34,8 +34,8 @@ databases. The tree stage of commit `49e75f4` changes the clock tree for the
 hold cells of that run; its build was routed with 0 violations and was in
 its ECO stage at the time of writing (`runs/top-route-5.rst`), and has not
 been signed off. Function figures come from the sign-off function checks of both levels.
-A clean clone of commit `d076e24` passed `make ci` with an empty home folder
-in 20 minutes.
+A clean clone of commit `9202647` passed `make ci` with an empty home folder
+in 19 minutes.
 
 | target (specification) | measured | run |
 |---|---|---|
