@@ -6,6 +6,10 @@
 # changed.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_routed.odb 5_3_routed.sdc
+
+# The written SDC leaves out the sign-off helpers that the mode files
+# source, and the clock gate balance below reads arrivals through them.
+source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
