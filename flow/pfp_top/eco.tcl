@@ -387,7 +387,14 @@ dict for {name slack} $skew_registers {
 puts "ECO: [dict size $skew_registers] registers behind input ports take $clock_buffers clock buffers"
 
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 10 -verbose
+
+# The resizer times the nets that it makes with wire load models, and its
+# hold repair spent every ps of setup slack that it saw: on top-route-5 it
+# took corr_ready into the output register from +38.7 ps to +0.3 ps in its
+# own view, and sign-off then read -74.7 ps there. Hold buffers therefore
+# leave 40 ps of setup slack in that view (in a trial on the same database,
+# every hold miss was still repaired, with 5,165 hold cells against 5,160).
+repair_timing -hold -hold_margin 10 -setup_margin 40 -verbose
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
