@@ -581,6 +581,12 @@ whose size the power grid script states and which is at most half the pitch.
 Because M8 and M9 carry no signals, their straps are as wide as the cut rules
 allow over the head and the tiles.
 
+The top's own rows take M1 and M2 rails and M5 straps in VDD and VSS pairs
+every 5.4 um. Rows stop at the macro halos, where a row end can lie up to
+5 um past the last pair, so each end more than 1 um past a pair gets a pair
+of its own just inside it. The snapshot macros are 8.4 um wide and would be
+crossed by one strap of each net, so they get M5 straps every 1.08 um.
+
 The specification's limit is 3% static drop per rail at 1.25 times the higher
 of two loads, and the drops of the two levels add. The loads are the
 testbench's sustained run of back-to-back random layers and the shift of

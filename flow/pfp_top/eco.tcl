@@ -161,7 +161,13 @@ foreach line [split [read $source] "\n"] {
     utl::error FLW 961 "The timer has no pin $name from the slew report."
   }
 
-  set net [[sta::sta_to_db_pin $pin] getNet]
+  # An output port is a load without an instance
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {$db_pin eq "NULL"} {
+    set db_pin [$block findBTerm $name]
+  }
+
+  set net [$db_pin getNet]
   dict set slew_nets [$net getName] $net
 }
 
@@ -186,6 +192,12 @@ dict for {name net} $slew_nets {
       set driver $iterm
     } else {
       lappend loads $iterm
+    }
+  }
+
+  foreach port [$net getBTerms] {
+    if {[$port getIoType] eq "OUTPUT"} {
+      lappend loads $port
     }
   }
 
