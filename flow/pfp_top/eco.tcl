@@ -230,6 +230,17 @@ dict for {name net} $slew_nets {
 
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
+
+  # The written netlist names a port's net after the port, so a port that
+  # moved to the buffer's output takes its name along. Left on the driver's
+  # net, the name joined the buffer's input to its output (scan_out[10]).
+  foreach port [$output getBTerms] {
+    if {[$net getName] eq [$port getName]} {
+      $net rename eco_slew_source_$slew_buffers
+    }
+    $output rename [$port getName]
+  }
+
   $buffer setLocation [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]
   $buffer setPlacementStatus PLACED
   incr slew_buffers
