@@ -118,7 +118,7 @@ recorded in ``runs/``.
        and an early grid estimate on the placed top.
      - Top IR estimate on the placed floorplan with the macro powers and
        estimated cell power, then the sign-off IR check at each level.
-     - open: the top's sign-off drop on the routed top reads 2.52% (VDD) and 2.64% (VSS) with its workload against the 2.0% share, both at the west snapshot macro, and the shift load 0.69% and 1.81% (all estimates, ``top-route-3``); the tile passes its 0.4% share
+     - passed at sign-off: the top's drop on its routed database reads 1.73% (VDD) and 1.85% (VSS) with its workload against the 2.0% share, once the snapshot macros got their own M5 straps and the far row ends a strap pair each (``top-route-6``, build (c); 2.52% and 2.64% before); the shift load reads 0.62% and 1.74% (estimates); the tile passes its 0.4% share
    * - R9
      - The spine's trunk signals need about 42 um, not 30 um. The tile's logic
        needs 46 by 115 um at 54%, not 43 by 108 um, and the outline grows to
@@ -144,7 +144,7 @@ recorded in ``runs/``.
        shared write bus.
      - Top clock tree and hold repair, with the hold-buffer area script at
        each level.
-     - open: on the routed top of ``top-route-4`` 9,675 hold cells take 14.52% of the cell area against 8%; the banks' clock pins hung up to 217 um from their own buffers and arrived with the registers instead of 60 ps ahead (868 cells on the write data), and gated groups near the tree's root ran 50 to 100 ps early (about 5,900 cells). The tree stage of commit ``49e75f4`` puts a buffer beside each SRAM clock pin and delays early clock gates: 3,556 hold cells after the tree, none on the write data (6,877 before), and 10.34% after the ECO's hold repair, not yet signed off (``top-route-5``)
+     - open: on the routed top of ``top-route-4`` 9,675 hold cells took 14.52% of the cell area against 8%; the banks' clock pins hung up to 217 um from their own buffers, and gated groups near the tree's root ran 50 to 100 ps early. The tree stage of commit ``49e75f4`` puts a buffer beside each SRAM clock pin and delays early clock gates, and the ECO balances the gates again from its extraction: 5,157 hold cells, 8.27% (``top-route-6``, build (c))
    * - R11
      - A SystemVerilog package (``rtl/pfp_pkg.sv``) breaks the requirement that
        the RTL is Verilog that a plain Verilog reader accepts.

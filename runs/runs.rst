@@ -27,6 +27,9 @@ run                        commit    stage reached  WNS (ps)   TNS     hold     
 ``top-route-3`` (g)        47d88f1   sign-off FAIL  -20.9      -227    -0.45     0         0      4,797 um2
 ``top-route-4`` (g)        c5beea5   sign-off FAIL  -36.7      -1243   +0.34     0         0      4,878 um2
 ``top-route-5`` (h)        49e75f4   detail route   -22.2      -176    -40.7     0         0      4,476 um2
+``top-route-6a`` (i)       3e29757   sign-off part  -126.3     -16630  -4.2      0         n/a    4,567 um2
+``top-route-6b`` (j)       7fa6d98   sign-off FAIL  -26.3      -118    -18.3     0         0      4,547 um2
+``top-route-6c`` (j)       15732bf   sign-off FAIL  -26.3      -118    -18.3     0         0      4,547 um2
 =========================  ========  =============  =========  ======  ========  ========  =====  ===========
 
 The top's cell area leaves out the 18 macros. (b) hold as repaired by the
@@ -52,3 +55,9 @@ version of the ECO on the same routed top.
 extraction with the flow's constraints (``func`` and the test clocks); the
 ECO's routing and the build's sign-off had not finished when it was
 recorded.
+(i) the ECO of commit ``3e29757`` on the routed database of ``top-route-5``,
+judged by the sign-off checks of slack, clocks, electrical and ir only.
+(j) the top rebuilt from its floorplan with the grid of commit ``3e29757``
+and the ECO of commit ``7fa6d98``, and build (c) with the ECO of commit
+``15732bf``, whose sign-off passes 28 checks and fails slack and
+electrical.

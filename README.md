@@ -18,42 +18,40 @@ The routed top after its ECO (left, M7 to M9 hidden) and the routed tile (right)
 
 The design is **not signed off**. The tile is routed and passes its whole
 sign-off run (`SIGNOFF PASS` on commit `7a04997`, on the tile's current
-GDS, with the figures of `runs/tile-route-1.rst`). The top is routed, repaired by an ECO stage on its routed
-database, has its GDS and has been through its whole sign-off run, which
-ends in `SIGNOFF FAIL` (run `top-route-4`); its misses are listed below and
-in `signoff/pending`. The RTL is frozen at commit `c8b990b`; the later
-changes (a simulation-only assertion in the tile and a head flop on each
-tile chain at the top) are described in the specification under RTL freeze.
+GDS, with the figures of `runs/tile-route-1.rst`). The top is routed,
+repaired by an ECO stage on its routed database, has its GDS and has been
+through its whole sign-off run, which ends in `SIGNOFF FAIL` (run
+`top-route-6`); its misses are listed below and in `signoff/pending`. The
+RTL is frozen at commit `c8b990b`; the later changes (a simulation-only
+assertion in the tile and a head flop on each tile chain at the top) are
+described in the specification under RTL freeze.
 
 Tile figures come from the sign-off run of commit `a27b0bb` on the tile
 built at commit `8afb75c`, with the same figures as `runs/tile-route-1.rst`.
-Top figures come from the whole sign-off run of the top routed by the flow
-of commit `47d88f1` and repaired by the ECO stage of commit `c5beea5`
-(`runs/top-route-4.rst`), and from the project's own checks on the same
-databases. The tree stage of commit `49e75f4` changes the clock tree for the
-hold cells of that run; its build was routed with 0 violations and was in
-its ECO stage at the time of writing (`runs/top-route-5.rst`), and has not
-been signed off. Function figures come from the sign-off function checks of both levels.
-A clean clone of commit `9202647` passed `make ci` with an empty home folder
-in 19 minutes.
+Top figures come from the whole sign-off run of build (c) of
+`runs/top-route-6.rst`, the top rebuilt from its floorplan with the grid of
+commit `3e29757` and the ECO stage of commit `15732bf`, and from the
+project's own checks on the same databases. Function figures come from the
+sign-off function checks of both levels. A clean clone of commit `15732bf`
+passed `make ci` with an empty home folder in 20 minutes.
 
 | target (specification) | measured | run |
 |---|---|---|
 | one layer per 32 cycles | `layer_cycles` 32 | bench, sustained run |
 | first correction word within 11 core cycles | `first_word_latency` 7 | bench, sustained run |
 | tile about 21,000 cells | 20,516 synthesized, 19,464 logic cells routed | `tile-route-1` |
-| top about 10,000 own cells | 20,306 synthesized cells with the 18 macros | `top-route-4` (open) |
+| top about 10,000 own cells | 20,306 synthesized cells with the 18 macros | `top-route-6` (open) |
 | 888.8 ps at SS, tile, every mode | setup +33.4 ps, hold +8.4 ps at FF | `tile-route-1` |
-| 888.8 ps at SS, top | setup -36.7 ps in `func` (111 endpoints, TNS -1.243 ns), 94 of them at the row inputs of tiles 6 and 7; hold met in every mode (+0.34 ps at FF); `shift` and `capture` met | `top-route-4` (open) |
+| 888.8 ps at SS, top | setup -26.3 ps in `func` at 11 row inputs of tiles 6 and 7 (TNS -0.118 ns); hold -18.3 ps at FF on one path in every mode; `shift` and `capture` otherwise met | `top-route-6` (open) |
 | tile utilization 54% | 53.7% placed, 58.2% routed with the tree and hold buffers | `tile-place-1`, `tile-route-1` |
 | gaps between tiles at most 10 um | 4.06 um | `top-check` on the placed top |
-| SLVT at most 28% of cells | tile 0.42%; top 0.97% (359 of 36,844 cells) | `checks/slvt_share.tcl` |
+| SLVT at most 28% of cells | tile 0.42%; top 0.50% (163 of 32,352 cells) | `checks/slvt_share.tcl` |
 | static IR, tile share 0.4% | 0.231% VDD, 0.221% VSS (workload); shift 0.035% (estimate) | `tile-route-1`, `checks/shift_ir.tcl` |
-| static IR, top share 2.0% | workload 2.52% VDD, 2.64% VSS (`top-route-4`); shift load 0.69% VDD, 1.81% VSS (`top-route-3`); estimates | `top-route-4` (open), `checks/shift_ir.tcl` |
-| hold buffers under 8% of cell area | tile 3.81%; top 14.52% (9,675 hold cells, 708.5 of 4,878.4 um2) | `checks/hold_buffer_area.tcl` on `top-route-4` (top open) |
+| static IR, top share 2.0% | workload 1.73% VDD, 1.85% VSS; shift load 0.62% VDD, 1.74% VSS; estimates | `top-route-6`, `checks/shift_ir.tcl` |
+| hold buffers under 8% of cell area | tile 3.81%; top 8.27% (5,157 hold cells, 376.1 of 4,547.1 um2) | `checks/hold_buffer_area.tcl` on `top-route-6` (top open) |
 | coverage 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 | mutants caught | tile 30 of 30; top 3 survivors, within the bars | sign-off mutants |
-| shift with the real stagger, every chain | routed tile 4 chains, 3,597 bits; routed top 39 chains, 35,446 bits | `tests/shift/run.sh` |
+| shift with the real stagger, every chain | routed tile 4 chains, 3,597 bits; routed top 39 chains, 35,446 bits (`top-route-6`) | `tests/shift/run.sh` |
 
 What is closed:
 
@@ -77,31 +75,29 @@ What is closed:
   so no lockup latch is placed.
 - Clock crossings listed for the top; `crossings`, `routing`, `drc` and
   `lvs` pass on the routed top.
+- The top's static drop and clock checks pass at sign-off (`top-route-6`):
+  the snapshot macros have their own M5 straps and each far row end a strap
+  pair of its own.
 
 What is open:
 
-- Sign-off of the top (`runs/top-route-4.rst`). Its whole run passes 26
-  checks, levels among them, and fails these: setup in `func` by 36.7 ps,
-  at the row inputs of tiles 6 and 7 and from `corr_ready`; slew on 14 pins
-  of the row-bit wires to the taps (up to 0.35 ns against 0.32); one clock
-  pin at 91.6 ps at TT against 60; static drop 2.52% and 2.64% against the
-  2.0% share.
-- Hold buffers at the top take 14.52% of its cell area, against 8%. Most
-  delay paths out of clock gates that the tree builder left 50 to 100 ps
-  early, and the tableau banks' write data, whose clock pins hung far from
-  their buffers. The tree stage of commit `49e75f4` answers both (3,556
-  hold cells after the tree, 6,877 before) and moves the tile clocks for the
-  setup misses. Its routed database held 7.63% before the ECO, whose
-  extraction then found hold misses of up to 40.7 ps at 836 endpoints that
-  global route had read as met; their repair brings the share to 10.34%
-  (`runs/top-route-5.rst`). That build has not been signed off. Read with
-  extraction, its clock gates still arrive 35 to 67 ps early once routed;
-  the ECO stage of commit `89d048f` balances them again from its own
-  extraction (335 hold misses to 88 in a trial on that database) and has
-  not yet run in the flow.
-- Flat timing across the hierarchy fails on `top-route-3` (`func` setup
-  -87.0 ps into tile 7, input hold in `shift` at -45.4 ps where sign-off's
-  own run passes); it was not run on `top-route-4`.
+- Sign-off of the top (`runs/top-route-6.rst`, build (c)). Its whole run
+  passes 28 checks, ir, clocks, drc, lvs, equiv and levels among them, and
+  fails two: slack (setup in `func` by 26.3 ps at 11 row inputs of tiles
+  6 and 7, hold at FF by 18.3 ps on one path from the seed register) and
+  electrical (slew on 3 pins of the row-bit wires to the taps, up to
+  0.324 ns against 0.32).
+- The ECO judges slew, setup and hold with its own extraction, which gives
+  busy nets about two thirds of sign-off's capacitance (23.4 fF against
+  36.0 fF on one row-bit net), so it leaves misses that sign-off then sees.
+- Hold buffers at the top take 8.27% of its cell area, against 8%
+  (14.52% on `top-route-4`).
+- Flat timing across the hierarchy fails on build (c): `func` setup
+  -78.5 ps at SS from `u_tap3` into tile 7's registers, hold -18.3 ps at
+  FF (the sign-off path), 39 unconstrained scan inputs in `func`, and input
+  hold in `shift` and `capture` at -15.8 ps at SS (`corr_ready`) and
+  -36.1 ps at FF (`cmd_valid`), where sign-off's own run passes; the last
+  difference has not been traced.
 - The top's own cell count is twice the specification's estimate.
 - Three mutant survivors at the top (`runs/function-2.rst`).
 
@@ -145,7 +141,7 @@ ImageMagick (`magick`, for the small pictures) and Python 3 with pytest.
 | `make tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final` | tile stages to GDS |
 | `make tile-views` | the tile's hand-off views in `build/pfp_top/tile/` |
 | `make top-synth top-floorplan top-place top-cts top-grt top-route top-final` | top stages to GDS |
-| `make top-eco` | the ECO on the routed top: extraction, slew, setup and hold repair, chain ends, routing by the flow's stage, in the flow variant `eco`, whose final stage and GDS are the top's |
+| `make top-eco` | the ECO on the routed top: extraction, chain ends, slew, clock gate balance, setup and hold repair, routing by the flow's stage, in the flow variant `eco`, whose final stage and GDS are the top's |
 | `make tile-check top-check top-ir top-bumps` | floorplan checks, the first IR estimate and the bump feed points |
 | `make own-checks` | the project's own checks on the final databases |
 | `make signoff` | both levels to GDS, both whole sign-off runs and the own checks (hours, outside CI) |
