@@ -33,7 +33,7 @@ Top figures come from the whole sign-off run of build (c) of
 commit `3e29757` and the ECO stage of commit `15732bf`, and from the
 project's own checks on the same databases. Function figures come from the
 sign-off function checks of both levels. A clean clone of commit `15732bf`
-passed `make ci` with an empty home folder in 20 minutes.
+passed `make ci` with an empty home folder in 20 minutes, and so did commit `912d92a`, which adds only records, in 16 minutes.
 
 | target (specification) | measured | run |
 |---|---|---|
