@@ -5,10 +5,15 @@ patience = 3
 # The scan clocks keep a fixed 2.5 ns stagger, and capture times the paths between them
 related_clocks = [["clk_scan0", "clk_scan1", "clk_scan2", "clk_scan3"]]
 
+# The flow variant whose final top is judged; the threshold stage reads
+# sign-off's parasitics of the ECO's final top (final = "eco")
+[vars]
+final = "vt"
+
 [files]
 synth = "build/orfs/results/asap7/pfp_top/base/1_2_yosys.v"
-odb = "build/orfs/results/asap7/pfp_top/eco/6_final.odb"
-gds = "build/orfs/results/asap7/pfp_top/eco/6_final.gds"
+odb = "build/orfs/results/asap7/pfp_top/$final/6_final.odb"
+gds = "build/orfs/results/asap7/pfp_top/$final/6_final.gds"
 
 [[mode]]
 name = "func"

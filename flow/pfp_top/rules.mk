@@ -2,7 +2,8 @@ TOP_CONFIG := $(CURDIR)/flow/pfp_top/config.mk
 TOP_RESULTS := $(WORK_HOME)/results/asap7/pfp_top/base
 TOP_REPORTS := $(WORK_HOME)/reports/asap7/pfp_top/base
 TOP_ECO_RESULTS := $(WORK_HOME)/results/asap7/pfp_top/eco
-TOP_FINAL_RESULTS := $(TOP_ECO_RESULTS)
+TOP_VT_RESULTS := $(WORK_HOME)/results/asap7/pfp_top/vt
+TOP_FINAL_RESULTS := $(TOP_VT_RESULTS)
 
 TOP_RTL := $(filter-out rtl/pfp_tile.v,$(wildcard rtl/*.v)) rtl/pfp_params.vh
 TOP_SDC := constraints/pfp_top/flow.sdc constraints/pfp_top/func.sdc
@@ -109,7 +110,8 @@ $(eval $(call stamp,top_cts,$(STAMPS)/top_place.md5 $(TOP_BACK_END) flow/common/
 $(eval $(call stamp,top_grt,$(STAMPS)/top_cts.md5,$(TOP_GRT_SETTINGS)))
 $(eval $(call stamp,top_route,$(STAMPS)/top_grt.md5))
 $(eval $(call stamp,top_eco,$(STAMPS)/top_route.md5 flow/pfp_top/eco.tcl))
-$(eval $(call stamp,top_final,$(STAMPS)/top_eco.md5 $(TILE_VIEWS)/pfp_tile.gds))
+$(eval $(call stamp,top_vt,$(STAMPS)/top_eco.md5 flow/pfp_top/vt_eco.tcl))
+$(eval $(call stamp,top_final,$(STAMPS)/top_vt.md5 $(TILE_VIEWS)/pfp_tile.gds))
 
 .PHONY: top-synth top-floorplan top-place top-check top-ir top-cts top-grt top-route top-eco top-final
 top-synth: $(TOP_RESULTS)/1_synth.odb
@@ -158,9 +160,25 @@ $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top_eco.md5
 	  RUN_LOG_NAME_STEM=5_4_eco
 	$(TOP_ORFS) FLOW_VARIANT=eco 'DONT_USE_CELLS=$(TOP_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb $(STAMPS)/top_final.md5
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/5_route.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco 'DONT_USE_CELLS=$(TOP_DONT_USE)' do-finish
-	$(TOP_ORFS) FLOW_VARIANT=eco 'DONT_USE_CELLS=$(TOP_DONT_USE)' do-gds
+
+# Sign-off extracts the ECO's final top, and a last stage swaps threshold
+# flavors on it with those parasitics. Its final stage and GDS are the top's.
+TOP_ECO_SIGNOFF := build/signoff/pfp_top_eco
+
+$(TOP_ECO_SIGNOFF)/parasitics/SS.spef: $(TOP_ECO_RESULTS)/6_final.odb
+	signoff run signoff/pfp_top.toml --only parasitics -D final=eco --out $(TOP_ECO_SIGNOFF)
+
+$(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_ECO_SIGNOFF)/parasitics/SS.spef $(STAMPS)/top_final.md5
+	mkdir -p $(TOP_VT_RESULTS)
+	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_VT_RESULTS)/6_0_routed.odb
+	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_VT_RESULTS)/6_0_routed.sdc
+	$(TOP_ORFS) FLOW_VARIANT=vt 'DONT_USE_CELLS=$(TOP_DONT_USE)' SIGNOFF_PARASITICS=$(CURDIR)/$(TOP_ECO_SIGNOFF)/parasitics \
+	  run RUN_SCRIPT=$(CURDIR)/flow/pfp_top/vt_eco.tcl RUN_LOG_NAME_STEM=6_0_vt_eco
+	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_VT_RESULTS)/6_final.sdc
+	$(TOP_ORFS) FLOW_VARIANT=vt 'DONT_USE_CELLS=$(TOP_DONT_USE)' do-6_report
+	$(TOP_ORFS) FLOW_VARIANT=vt 'DONT_USE_CELLS=$(TOP_DONT_USE)' do-gds
 
 # CHECKS
 top-check: $(TOP_RESULTS)/3_place.odb

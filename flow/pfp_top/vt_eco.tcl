@@ -1,0 +1,307 @@
+# The ECO repairs the routed top on its own extraction of the wires as they
+# were before its routing, and routing every net again then moves some of
+# them: sign-off of top-route-6 found setup -26.3 ps into tile 7, hold
+# -18.3 ps and three pins over the slew limit, all read as met by the ECO.
+# This stage reads sign-off's own parasitics of the final top and changes
+# threshold flavors only. The flavors of a cell share its outline and pins,
+# so no wire moves and the parasitics stay those of the final layout.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_routed.odb 6_0_routed.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# SIGN-OFF PARASITICS
+# Sign-off names the final database's objects with plain slashes, where
+# the flow's database escapes the slash in names that the tree builder made
+# from a module's net (clkbuf_0_u_tap3\/gen_slot\[0\].slot_clk). Each
+# such name in the name map takes the escape again, and the divider
+# becomes the flow's.
+proc flow_names {spef copy} {
+  set block [ord::get_db_block]
+  set source [open $spef]
+  set target [open $copy w]
+  set renamed 0
+
+  while {[gets $source line] >= 0} {
+    if {[string match {\*DIVIDER *} $line]} {
+      set line "*DIVIDER /"
+    } elseif {[regexp {^\*([0-9]+) (\S*/\S*)$} $line -> index name]} {
+      set db_name [string map {\\. .} $name]
+      if {[$block findInst $db_name] eq "NULL" && [$block findNet $db_name] eq "NULL"} {
+        set escaped [string map {/ \\/} $db_name]
+        if {[$block findInst $escaped] ne "NULL" || [$block findNet $escaped] ne "NULL"} {
+          set line "*$index [string map {/ \\/} $name]"
+          incr renamed
+        }
+      }
+    }
+
+    puts $target $line
+  }
+
+  close $source
+  close $target
+  return $renamed
+}
+
+foreach corner $::env(CORNERS) {
+  set spef $::env(SIGNOFF_PARASITICS)/[dict get {slow SS fast FF} $corner].spef
+  if {![file readable $spef]} {
+    utl::error FLW 970 "Sign-off's parasitics $spef cannot be read."
+  }
+
+  set copy $::env(RESULTS_DIR)/6_0_$corner.spef
+  puts "[flow_names $spef $copy] names of $spef escaped"
+  read_spef -corner $corner $copy
+  file delete $copy
+}
+
+report_parasitic_annotation -report_unannotated
+
+lassign $::env(CORNERS) slow fast
+
+# Sign-off's limit is 320 ps; the stage aims under it.
+set slew_target 300
+set setup_margin 5.0
+set hold_margin 5.0
+
+proc report_state {when} {
+  puts [format "%s: setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps), %d slew violations" $when \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}] \
+    [sta::max_slew_violation_count]]
+}
+
+report_state "Before"
+
+# FLAVOR SWAP
+# Returns 1 when the cell took the flavor (R, L or SL). Tiles, macros and
+# the clock tree keep theirs.
+set swaps {}
+
+proc swap {inst flavor} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem old] || $old eq $flavor} {
+    return 0
+  }
+
+  if {[[ord::get_db] findMaster $stem$flavor] eq "NULL"} {
+    return 0
+  }
+
+  replace_cell [$inst getName] $stem$flavor
+  dict set ::swaps [$inst getName] [list $master $stem$flavor]
+  return 1
+}
+
+proc clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# The cells that drive the path's data, the launch register among them
+proc path_cells {path} {
+  set cells {}
+
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} {
+      continue
+    }
+
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock] || [clock_cell $inst]} {
+      continue
+    }
+
+    lappend cells $inst
+  }
+
+  return $cells
+}
+
+# A swap invalidates the timer's paths, so the cells are listed first
+proc failing_cells {delay scene margin} {
+  set cells {}
+
+  foreach path [find_timing_paths -path_delay $delay -scenes $scene -slack_max $margin \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    foreach inst [path_cells $path] {
+      dict set cells $inst 1
+    }
+  }
+
+  return [dict keys $cells]
+}
+
+proc worst_through {inst delay scene} {
+  set worst 1e9
+
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+
+    set pin [sta::find_pin [$iterm getName]]
+    foreach path [find_timing_paths -path_delay $delay -through $pin -scenes $scene -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+
+  return $worst
+}
+
+# SETUP AND SLEW
+# Cells on a path short of the setup margin, and drivers of nets over the
+# slew target, take the fastest flavor, unless hold through them at the
+# fast corner falls below its margin.
+proc speed_up {inst} {
+  set master [[$inst getMaster] getName]
+  if {![swap $inst SL]} {
+    return 0
+  }
+
+  if {[worst_through $inst min $::fast] < $::hold_margin} {
+    replace_cell [$inst getName] $master
+    dict unset ::swaps [$inst getName]
+    return 0
+  }
+
+  return 1
+}
+
+set report $::env(RESULTS_DIR)/6_0_vt_eco_slew.rpt
+
+for {set round 1} {$round <= 4} {incr round} {
+  set changed 0
+
+  foreach inst [failing_cells max $slow $setup_margin] {
+    incr changed [speed_up $inst]
+  }
+
+  set_max_transition $slew_target [current_design]
+  report_check_types -max_slew -violators -scenes $slow > $report
+  set_max_transition 320 [current_design]
+  set source [open $report]
+
+  foreach line [split [read $source] "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      set net [[$block findBTerm $name] getNet]
+    } else {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+    }
+
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock] && ![clock_cell [$iterm getInst]]} {
+        incr changed [speed_up [$iterm getInst]]
+      }
+    }
+  }
+
+  close $source
+  report_state "Round $round, $changed cells to SLVT"
+  if {!$changed} {
+    break
+  }
+}
+
+# HOLD
+# Cells on a path short of the hold margin take the slowest flavor, unless
+# setup through them at the slow corner falls below 20 ps.
+for {set round 1} {$round <= 4} {incr round} {
+  set changed 0
+
+  foreach inst [failing_cells min $fast $hold_margin] {
+    set master [[$inst getMaster] getName]
+    if {![swap $inst R]} {
+      continue
+    }
+
+    if {[worst_through $inst max $slow] < 20.0} {
+      replace_cell [$inst getName] $master
+      dict unset swaps [$inst getName]
+    } else {
+      incr changed
+    }
+  }
+
+  report_state "Hold round $round, $changed cells to RVT"
+  if {!$changed} {
+    break
+  }
+}
+
+# CLOCK LEAVES
+# A hold miss that is left once its data path is all RVT takes an earlier
+# capture clock or a later launch clock: the leaf buffer of the capture
+# register goes to SLVT, or that of the launch register to RVT. A swap
+# stays only when the worst hold slack improves and the worst setup slack
+# stays above its margin.
+proc leaf_buffer {register} {
+  set clock_pin [$register findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    return ""
+  }
+
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+
+  return ""
+}
+
+set leaves {}
+
+foreach path [find_timing_paths -path_delay min -scenes $fast -slack_max $hold_margin \
+                -group_path_count 100 -endpoint_path_count 1] {
+  foreach {end flavor} [list endpoint SL startpoint R] {
+    set pin [sta::sta_to_db_pin [get_property $path $end]]
+    if {$pin ne "NULL"} {
+      lappend leaves [list [leaf_buffer [$pin getInst]] $flavor]
+    }
+  }
+}
+
+foreach leaf $leaves {
+  lassign $leaf inst flavor
+  if {$inst eq "" || [sta::worst_slack_cmd min] * 1e12 >= $hold_margin} {
+    continue
+  }
+
+  set hold_before [sta::worst_slack_cmd min]
+  set setup_before [sta::worst_slack_cmd max]
+  set master [[$inst getMaster] getName]
+  if {![swap $inst $flavor]} {
+    continue
+  }
+
+  set setup_floor [expr {min($setup_before, $setup_margin * 1e-12)}]
+  if {[sta::worst_slack_cmd min] <= $hold_before || [sta::worst_slack_cmd max] < $setup_floor} {
+    replace_cell [$inst getName] $master
+    dict unset swaps [$inst getName]
+  }
+}
+
+report_state "Clock leaves"
+
+dict for {name masters} $swaps {
+  puts "Swapped $name: [join $masters { -> }]"
+}
+
+puts "ECO: [dict size $swaps] cells changed flavor"
+report_state "After"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
