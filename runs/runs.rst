@@ -30,6 +30,7 @@ run                        commit    stage reached  WNS (ps)   TNS     hold     
 ``top-route-6a`` (i)       3e29757   sign-off part  -126.3     -16630  -4.2      0         n/a    4,567 um2
 ``top-route-6b`` (j)       7fa6d98   sign-off FAIL  -26.3      -118    -18.3     0         0      4,547 um2
 ``top-route-6c`` (j)       15732bf   sign-off FAIL  -26.3      -118    -18.3     0         0      4,547 um2
+``top-route-7`` (k)        9ea6efd   sign-off PASS  +5.4       0       +7.0      0         0      4,547 um2
 =========================  ========  =============  =========  ======  ========  ========  =====  ===========
 
 The top's cell area leaves out the 18 macros. (b) hold as repaired by the
@@ -61,3 +62,6 @@ judged by the sign-off checks of slack, clocks, electrical and ir only.
 and the ECO of commit ``7fa6d98``, and build (c) with the ECO of commit
 ``15732bf``, whose sign-off passes 28 checks and fails slack and
 electrical.
+(k) build (c) of ``top-route-6`` with the threshold stage of commit
+``9ea6efd`` on its final database, in the flow variant ``vt``; no cell
+moved and no wire changed.

@@ -12,26 +12,31 @@ snapshot SRAMs.
 
 <img src="runs/pictures/pfp_top_routed_small.png" alt="routed pfp_top" height="300"> <img src="runs/pictures/pfp_tile_routed_small.png" alt="routed pfp_tile" height="300">
 
-The routed top after its ECO (left, M7 to M9 hidden) and the routed tile (right).
+The routed top after its ECO (left, M7 to M9 hidden; the picture is of `top-route-6` build (c), whose shapes the threshold stage of `top-route-7` left as they were) and the routed tile (right).
 
 ## Status
 
-The design is **not signed off**. The tile is routed and passes its whole
-sign-off run (`SIGNOFF PASS` on commit `7a04997`, on the tile's current
-GDS, with the figures of `runs/tile-route-1.rst`). The top is routed,
-repaired by an ECO stage on its routed database, has its GDS and has been
-through its whole sign-off run, which ends in `SIGNOFF FAIL` (run
-`top-route-6`); its misses are listed below and in `signoff/pending`. The
+The design is **not signed off**. Both levels pass their whole sign-off
+runs: the tile with `SIGNOFF PASS` on commit `7a04997`, on the tile's
+current GDS, with the figures of `runs/tile-route-1.rst`, and the top with
+`SIGNOFF PASS` on run `top-route-7` (30 checks passed). Two of the
+project's own checks still fail at the top, the hold-buffer share (8.27%
+against 8%) and flat timing across the hierarchy (setup -62.0 ps into
+tile 7), and no single `make signoff` from a clean checkout has produced
+these figures yet: the top of `top-route-7` was built at commit `15732bf`
+and given the threshold stage of commit `9ea6efd`. The misses are listed
+below and in `signoff/pending`. The
 RTL is frozen at commit `c8b990b`; the later changes (a simulation-only
 assertion in the tile and a head flop on each tile chain at the top) are
 described in the specification under RTL freeze.
 
 Tile figures come from the sign-off run of commit `a27b0bb` on the tile
 built at commit `8afb75c`, with the same figures as `runs/tile-route-1.rst`.
-Top figures come from the whole sign-off run of build (c) of
-`runs/top-route-6.rst`, the top rebuilt from its floorplan with the grid of
-commit `3e29757` and the ECO stage of commit `15732bf`, and from the
-project's own checks on the same databases. Function figures come from the
+Top figures come from the whole sign-off run of `runs/top-route-7.rst`:
+build (c) of `runs/top-route-6.rst` (the top rebuilt from its floorplan
+with the grid of commit `3e29757` and the ECO stage of commit `15732bf`)
+with the threshold stage of commit `9ea6efd`, and from the project's own
+checks on the same databases. Function figures come from the
 sign-off function checks of both levels. A clean clone of commit `15732bf`
 passed `make ci` with an empty home folder in 20 minutes, and so did commit `912d92a`, which adds only records, in 16 minutes.
 
@@ -42,16 +47,16 @@ passed `make ci` with an empty home folder in 20 minutes, and so did commit `912
 | tile about 21,000 cells | 20,516 synthesized, 19,464 logic cells routed | `tile-route-1` |
 | top about 10,000 own cells | 20,306 synthesized cells with the 18 macros | `top-route-6` (open) |
 | 888.8 ps at SS, tile, every mode | setup +33.4 ps, hold +8.4 ps at FF | `tile-route-1` |
-| 888.8 ps at SS, top | setup -26.3 ps in `func` at 11 row inputs of tiles 6 and 7 (TNS -0.118 ns); hold -18.3 ps at FF on one path in every mode; `shift` and `capture` otherwise met | `top-route-6` (open) |
+| 888.8 ps at SS, top | setup +5.4 ps, hold +7.0 ps at FF, worst of every mode, through the tile's Liberty view; flat across the hierarchy setup -62.0 ps at SS into tile 7 | `top-route-7`; flat timing open |
 | tile utilization 54% | 53.7% placed, 58.2% routed with the tree and hold buffers | `tile-place-1`, `tile-route-1` |
 | gaps between tiles at most 10 um | 4.06 um | `top-check` on the placed top |
-| SLVT at most 28% of cells | tile 0.42%; top 0.50% (163 of 32,352 cells) | `checks/slvt_share.tcl` |
+| SLVT at most 28% of cells | tile 0.42%; top 0.69% (223 of 32,352 cells) | `checks/slvt_share.tcl` on `top-route-7` |
 | static IR, tile share 0.4% | 0.231% VDD, 0.221% VSS (workload); shift 0.035% (estimate) | `tile-route-1`, `checks/shift_ir.tcl` |
-| static IR, top share 2.0% | workload 1.73% VDD, 1.85% VSS; shift load 0.62% VDD, 1.74% VSS; estimates | `top-route-6`, `checks/shift_ir.tcl` |
-| hold buffers under 8% of cell area | tile 3.81%; top 8.27% (5,157 hold cells, 376.1 of 4,547.1 um2) | `checks/hold_buffer_area.tcl` on `top-route-6` (top open) |
+| static IR, top share 2.0% | workload 1.73% VDD, 1.85% VSS; shift load 0.62% VDD, 1.74% VSS; estimates | `top-route-7`, `checks/shift_ir.tcl` |
+| hold buffers under 8% of cell area | tile 3.81%; top 8.27% (5,157 hold cells, 376.1 of 4,547.1 um2) | `checks/hold_buffer_area.tcl` on `top-route-7` (top open after three attempts) |
 | coverage 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 | mutants caught | tile 30 of 30; top 3 survivors, within the bars | sign-off mutants |
-| shift with the real stagger, every chain | routed tile 4 chains, 3,597 bits; routed top 39 chains, 35,446 bits (`top-route-6`) | `tests/shift/run.sh` |
+| shift with the real stagger, every chain | routed tile 4 chains, 3,597 bits; routed top 39 chains, 35,446 bits (`top-route-7`) | `tests/shift/run.sh` |
 
 What is closed:
 
@@ -75,31 +80,32 @@ What is closed:
   so no lockup latch is placed.
 - Clock crossings listed for the top; `crossings`, `routing`, `drc` and
   `lvs` pass on the routed top.
-- The top's static drop and clock checks pass at sign-off (`top-route-6`):
-  the snapshot macros have their own M5 straps and each far row end a strap
-  pair of its own.
+- The top's whole sign-off run passes (`top-route-7`, `SIGNOFF PASS`, 30
+  checks): slack and slew after a last stage that reads sign-off's own
+  parasitics of the final top and swaps threshold flavors only (73 cells,
+  no wire moved), the static drop with the snapshot macros' own M5 straps
+  and a strap pair at each far row end.
 
 What is open:
 
-- Sign-off of the top (`runs/top-route-6.rst`, build (c)). Its whole run
-  passes 28 checks, ir, clocks, drc, lvs, equiv and levels among them, and
-  fails two: slack (setup in `func` by 26.3 ps at 11 row inputs of tiles
-  6 and 7, hold at FF by 18.3 ps on one path from the seed register) and
-  electrical (slew on 3 pins of the row-bit wires to the taps, up to
-  0.324 ns against 0.32).
-- The ECO judges slew, setup and hold with its own extraction, which gives
-  busy nets about two thirds of sign-off's capacitance (23.4 fF against
-  36.0 fF on one row-bit net), so it leaves misses that sign-off then sees.
-- Hold buffers at the top take 8.27% of its cell area, against 8%
-  (14.52% on `top-route-4`).
-- Flat timing across the hierarchy fails on build (c): `func` setup
-  -78.5 ps at SS from `u_tap3` into tile 7's registers, hold -18.3 ps at
-  FF (the sign-off path), 39 unconstrained scan inputs in `func`, and input
-  hold in `shift` and `capture` at -15.8 ps at SS (`corr_ready`) and
-  -36.1 ps at FF (`cmd_valid`), where sign-off's own run passes; the last
-  difference has not been traced.
+- Hold buffers at the top take 8.27% of its cell area, against 8%. Three
+  attempts (`top-route-2`, `top-route-5`, `top-route-6`) each lowered the
+  share and missed; most of the cells left end on scan inputs of the
+  output queue and the taps, or sit on the paths from the queue entries
+  and the head's slots.
+- Flat timing across the hierarchy fails on `top-route-7`: `func` setup
+  -62.0 ps at SS from `u_tap3` into tile 7's registers, which sign-off
+  passes by the tile's view (its scalar setup figures are written at an
+  ideal input slew and read 51 ps less than the flat paths at that pin),
+  39 unconstrained scan inputs in `func`, and input hold in `shift` and
+  `capture` at -15.8 ps (SS) and -36.1 ps (FF), which comes from a
+  different reference register for the port budgets, since the flat
+  session's mean clock arrival takes in the tiles' registers.
 - The top's own cell count is twice the specification's estimate.
-- Three mutant survivors at the top (`runs/function-2.rst`).
+- Three mutant survivors at the top (`runs/function-2.rst`). A fresh
+  reading found no check at the ports that the specification supports
+  and that could catch them, and the bench may not reach inside the
+  design; they stay listed.
 
 `signoff/pending` lists the open items with their figures.
 
@@ -118,7 +124,14 @@ Known weaknesses, found by reading the results and the RTL, not yet acted on:
   clock trees pass through AO21 gates.
 - The ECO stage routes every net again, because the router does not keep
   the wires of untouched nets, so its own repairs are judged only after the
-  new routes.
+  new routes; the threshold stage after it can only swap flavors.
+- Six row inputs of tiles 6 and 7 see 321 to 344 ps of slew at SS. The
+  tile's Liberty view sets no slew limit on its inputs, so sign-off does
+  not count them; the threshold stage's 320 ps limit does, and their
+  drivers are SLVT already.
+- The tile's Liberty view gives scalar setup and hold figures, written at
+  an ideal input slew, so it reads row inputs with a slow edge as faster
+  than they are (22 ps at 95 ps of slew).
 - For up to six `clk_rd` edges after `rst_core_n` falls, the snapshot port
   still takes reads and a release of the discarded snapshot, until the cleared
   full flag has crossed. A `reg_req` still high when `rst_reg_n` ends is taken
@@ -141,7 +154,8 @@ ImageMagick (`magick`, for the small pictures) and Python 3 with pytest.
 | `make tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final` | tile stages to GDS |
 | `make tile-views` | the tile's hand-off views in `build/pfp_top/tile/` |
 | `make top-synth top-floorplan top-place top-cts top-grt top-route top-final` | top stages to GDS |
-| `make top-eco` | the ECO on the routed top: extraction, chain ends, slew, clock gate balance, setup and hold repair, routing by the flow's stage, in the flow variant `eco`, whose final stage and GDS are the top's |
+| `make top-eco` | the ECO on the routed top: extraction, chain ends, slew, clock gate balance, setup and hold repair, routing by the flow's stage, in the flow variant `eco` |
+| `make top-final` | after the ECO, sign-off's parasitics of the ECO's final top (`--only parasitics -D final=eco`) and the threshold stage on them, in the flow variant `vt`, whose final stage and GDS are the top's |
 | `make tile-check top-check top-ir top-bumps` | floorplan checks, the first IR estimate and the bump feed points |
 | `make own-checks` | the project's own checks on the final databases |
 | `make signoff` | both levels to GDS, both whole sign-off runs and the own checks (hours, outside CI) |
