@@ -417,12 +417,7 @@ repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buf
 # own view, and sign-off then read -74.7 ps there. Hold buffers therefore
 # leave 40 ps of setup slack in that view (in a trial on the same database,
 # every hold miss was still repaired, with 5,165 hold cells against 5,160).
-#
-# The threshold stage after routing reads sign-off's parasitics and mends
-# small hold misses by flavor, so this repair keeps only 2 ps of margin: on
-# the routed database of top-route-6 it then added 194 hold buffers where a
-# 10 ps margin had added 572.
-repair_timing -hold -hold_margin 2 -setup_margin 40 -verbose
+repair_timing -hold -hold_margin 10 -setup_margin 40 -verbose
 
 foreach inst [$block getInsts] {
   set name [$inst getName]

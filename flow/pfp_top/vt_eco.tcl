@@ -175,6 +175,51 @@ proc speed_up {inst} {
   return 1
 }
 
+# RVT, unless setup through the cell at the slow corner falls below 20 ps
+proc slow_down {inst} {
+  set master [[$inst getMaster] getName]
+  if {![swap $inst R]} {
+    return 0
+  }
+
+  if {[worst_through $inst max $::slow] < 20.0} {
+    replace_cell [$inst getName] $master
+    dict unset ::swaps [$inst getName]
+    return 0
+  }
+
+  return 1
+}
+
+# The drivers of the cell's inputs take SLVT, and above those that have it
+# already, the drivers of theirs, up to the given depth
+proc sharpen {inst depth} {
+  set changed 0
+
+  foreach input [$inst getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+      continue
+    }
+
+    foreach upstream [[$input getNet] getITerms] {
+      set driver [$upstream getInst]
+      if {![$upstream isOutputSignal] || [[$driver getMaster] isBlock] || [clock_cell $driver]} {
+        continue
+      }
+
+      if {[string match *_SL [[$driver getMaster] getName]]} {
+        if {$depth > 1} {
+          incr changed [sharpen $driver [expr {$depth - 1}]]
+        }
+      } else {
+        incr changed [speed_up $driver]
+      }
+    }
+  }
+
+  return $changed
+}
+
 set report $::env(RESULTS_DIR)/6_0_vt_eco_slew.rpt
 
 for {set round 1} {$round <= 4} {incr round} {
@@ -201,38 +246,42 @@ for {set round 1} {$round <= 4} {incr round} {
       set net [[sta::sta_to_db_pin $pin] getNet]
     }
 
+    # A driver that is SLVT already gets a sharper input edge instead, and
+    # its loads take RVT, whose inputs load the net less.
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock] && ![clock_cell [$iterm getInst]]} {
-        incr changed [speed_up [$iterm getInst]]
+      set driver [$iterm getInst]
+      if {![$iterm isOutputSignal] || [[$driver getMaster] isBlock] || [clock_cell $driver]} {
+        continue
+      }
+
+      if {[string match *_SL [[$driver getMaster] getName]]} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock] && ![clock_cell [$load getInst]]} {
+            incr changed [slow_down [$load getInst]]
+          }
+        }
+
+        incr changed [sharpen $driver 3]
+      } else {
+        incr changed [speed_up $driver]
       }
     }
   }
 
   close $source
-  report_state "Round $round, $changed cells to SLVT"
+  report_state "Round $round, $changed cells swapped"
   if {!$changed} {
     break
   }
 }
 
 # HOLD
-# Cells on a path short of the hold margin take the slowest flavor, unless
-# setup through them at the slow corner falls below 20 ps.
+# Cells on a path short of the hold margin take the slowest flavor.
 for {set round 1} {$round <= 4} {incr round} {
   set changed 0
 
   foreach inst [failing_cells min $fast $hold_margin] {
-    set master [[$inst getMaster] getName]
-    if {![swap $inst R]} {
-      continue
-    }
-
-    if {[worst_through $inst max $slow] < 20.0} {
-      replace_cell [$inst getName] $master
-      dict unset swaps [$inst getName]
-    } else {
-      incr changed
-    }
+    incr changed [slow_down $inst]
   }
 
   report_state "Hold round $round, $changed cells to RVT"
@@ -243,13 +292,17 @@ for {set round 1} {$round <= 4} {incr round} {
 
 # CLOCK LEAVES
 # A hold miss that is left once its data path is all RVT takes an earlier
-# capture clock or a later launch clock: the leaf buffer of the capture
-# register goes to SLVT, or that of the launch register to RVT. A swap
-# stays only when the worst hold slack improves and the worst setup slack
-# stays above its margin.
-proc leaf_buffer {register} {
-  set clock_pin [$register findITerm CLK]
+# capture clock or a later launch clock: a buffer of the capture register's
+# clock, the leaf first and then the two above it, goes to SLVT, or one of
+# the launch register's to RVT. A swap stays only when the worst hold slack
+# improves and the worst setup slack stays above its margin.
+proc clock_driver {inst} {
+  set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL"} {
+    set clock_pin [$inst findITerm A]
+  }
+
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
     return ""
   }
 
@@ -262,39 +315,71 @@ proc leaf_buffer {register} {
   return ""
 }
 
-set leaves {}
+# The leaf buffer and the two buffers above it
+proc clock_buffers {register} {
+  set buffers {}
+  set inst $register
 
-foreach path [find_timing_paths -path_delay min -scenes $fast -slack_max $hold_margin \
-                -group_path_count 100 -endpoint_path_count 1] {
-  foreach {end flavor} [list endpoint SL startpoint R] {
-    set pin [sta::sta_to_db_pin [get_property $path $end]]
-    if {$pin ne "NULL"} {
-      lappend leaves [list [leaf_buffer [$pin getInst]] $flavor]
+  for {set level 0} {$level < 3} {incr level} {
+    set inst [clock_driver $inst]
+    if {$inst eq "" || ![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+
+    lappend buffers $inst
+  }
+
+  return $buffers
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+  if {[sta::worst_slack_cmd min] * 1e12 >= $hold_margin} {
+    break
+  }
+
+  set leaves {}
+
+  foreach path [find_timing_paths -path_delay min -scenes $fast -slack_max $hold_margin \
+                  -group_path_count 100 -endpoint_path_count 1] {
+    foreach {end flavor} [list endpoint SL startpoint R] {
+      set pin [sta::sta_to_db_pin [get_property $path $end]]
+      if {$pin ne "NULL"} {
+        foreach buffer [clock_buffers [$pin getInst]] {
+          lappend leaves [list $buffer $flavor]
+        }
+      }
     }
   }
+
+  set changed 0
+
+  foreach leaf $leaves {
+    lassign $leaf inst flavor
+    if {$inst eq "" || [sta::worst_slack_cmd min] * 1e12 >= $hold_margin} {
+      continue
+    }
+
+    set hold_before [sta::worst_slack_cmd min]
+    set setup_before [sta::worst_slack_cmd max]
+    set master [[$inst getMaster] getName]
+    if {![swap $inst $flavor]} {
+      continue
+    }
+
+    set setup_floor [expr {min($setup_before, $setup_margin * 1e-12)}]
+    if {[sta::worst_slack_cmd min] <= $hold_before || [sta::worst_slack_cmd max] < $setup_floor} {
+      replace_cell [$inst getName] $master
+      dict unset swaps [$inst getName]
+    } else {
+      incr changed
+    }
+  }
+
+  report_state "Clock leaves, round $round, $changed swapped"
+  if {!$changed} {
+    break
+  }
 }
-
-foreach leaf $leaves {
-  lassign $leaf inst flavor
-  if {$inst eq "" || [sta::worst_slack_cmd min] * 1e12 >= $hold_margin} {
-    continue
-  }
-
-  set hold_before [sta::worst_slack_cmd min]
-  set setup_before [sta::worst_slack_cmd max]
-  set master [[$inst getMaster] getName]
-  if {![swap $inst $flavor]} {
-    continue
-  }
-
-  set setup_floor [expr {min($setup_before, $setup_margin * 1e-12)}]
-  if {[sta::worst_slack_cmd min] <= $hold_before || [sta::worst_slack_cmd max] < $setup_floor} {
-    replace_cell [$inst getName] $master
-    dict unset swaps [$inst getName]
-  }
-}
-
-report_state "Clock leaves"
 
 dict for {name masters} $swaps {
   puts "Swapped $name: [join $masters { -> }]"
@@ -302,6 +387,7 @@ dict for {name masters} $swaps {
 
 puts "ECO: [dict size $swaps] cells changed flavor"
 report_state "After"
+report_checks -path_delay min -scenes $fast -format full_clock_expanded
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
