@@ -31,6 +31,8 @@ run                        commit    stage reached  WNS (ps)   TNS     hold     
 ``top-route-6b`` (j)       7fa6d98   sign-off FAIL  -26.3      -118    -18.3     0         0      4,547 um2
 ``top-route-6c`` (j)       15732bf   sign-off FAIL  -26.3      -118    -18.3     0         0      4,547 um2
 ``top-route-7`` (k)        9ea6efd   sign-off PASS  +5.4       0       +7.0      0         0      4,547 um2
+``top-route-8`` (l)        edb830a   sign-off part  +2.4       0       +1.9      0         0      4,520 um2
+``top-route-9`` (k)        dc48507   sign-off PASS  +5.4       0       +6.3      0         0      4,547 um2
 =========================  ========  =============  =========  ======  ========  ========  =====  ===========
 
 The top's cell area leaves out the 18 macros. (b) hold as repaired by the
@@ -64,4 +66,9 @@ and the ECO of commit ``7fa6d98``, and build (c) with the ECO of commit
 electrical.
 (k) build (c) of ``top-route-6`` with the threshold stage of commit
 ``9ea6efd`` on its final database, in the flow variant ``vt``; no cell
-moved and no wire changed.
+moved and no wire changed. ``top-route-9`` is the same with the extended
+stage of commit ``dc48507``.
+(l) the ECO with a 2 ps hold margin on the routed database of
+``top-route-6`` and the threshold stage in four versions, judged by the
+sign-off checks of slack, clocks and electrical only (failed on one slew
+pin, 0.3206 ns); figures are of the third version.

@@ -24,10 +24,10 @@ pfp_top,core_area_um2,104407
 pfp_top,die_area_um2,106286
 pfp_top,excepted_endpoints,354
 pfp_top,exceptions,26
-pfp_top,hold_slack_ns,0.007007
+pfp_top,hold_slack_ns,0.006255
 pfp_top,max_delays_ns,6.8888
 pfp_top,period_ns,0.8888
-pfp_top,power_mw,92.0266
+pfp_top,power_mw,92.0305
 pfp_top,setup_slack_ns,0.005396
 pfp_top,synth_cells,20306
 pfp_top,timed_endpoints,53916

@@ -12,19 +12,19 @@ snapshot SRAMs.
 
 <img src="runs/pictures/pfp_top_routed_small.png" alt="routed pfp_top" height="300"> <img src="runs/pictures/pfp_tile_routed_small.png" alt="routed pfp_tile" height="300">
 
-The routed top after its ECO (left, M7 to M9 hidden; the picture is of `top-route-6` build (c), whose shapes the threshold stage of `top-route-7` left as they were) and the routed tile (right).
+The routed top after its ECO (left, M7 to M9 hidden; the picture is of `top-route-6` build (c), whose shapes the threshold stage of `top-route-9` left as they were) and the routed tile (right).
 
 ## Status
 
 The design is **not signed off**. Both levels pass their whole sign-off
 runs: the tile with `SIGNOFF PASS` on commit `7a04997`, on the tile's
 current GDS, with the figures of `runs/tile-route-1.rst`, and the top with
-`SIGNOFF PASS` on run `top-route-7` (30 checks passed). Two of the
+`SIGNOFF PASS` on run `top-route-9` (30 checks passed). Two of the
 project's own checks still fail at the top, the hold-buffer share (8.27%
 against 8%) and flat timing across the hierarchy (setup -62.0 ps into
 tile 7), and no single `make signoff` from a clean checkout has produced
-these figures yet: the top of `top-route-7` was built at commit `15732bf`
-and given the threshold stage of commit `9ea6efd`. The misses are listed
+these figures yet: the top of `top-route-9` was built at commit `15732bf`
+and given the threshold stage of commit `dc48507`. The misses are listed
 below and in `signoff/pending`. The
 RTL is frozen at commit `c8b990b`; the later changes (a simulation-only
 assertion in the tile and a head flop on each tile chain at the top) are
@@ -32,10 +32,10 @@ described in the specification under RTL freeze.
 
 Tile figures come from the sign-off run of commit `a27b0bb` on the tile
 built at commit `8afb75c`, with the same figures as `runs/tile-route-1.rst`.
-Top figures come from the whole sign-off run of `runs/top-route-7.rst`:
+Top figures come from the whole sign-off run of `runs/top-route-9.rst`:
 build (c) of `runs/top-route-6.rst` (the top rebuilt from its floorplan
 with the grid of commit `3e29757` and the ECO stage of commit `15732bf`)
-with the threshold stage of commit `9ea6efd`, and from the project's own
+with the threshold stage of commit `dc48507`, and from the project's own
 checks on the same databases. Function figures come from the
 sign-off function checks of both levels. A clean clone of commit `15732bf`
 passed `make ci` with an empty home folder in 20 minutes, and so did commit `912d92a`, which adds only records, in 16 minutes.
@@ -47,16 +47,16 @@ passed `make ci` with an empty home folder in 20 minutes, and so did commit `912
 | tile about 21,000 cells | 20,516 synthesized, 19,464 logic cells routed | `tile-route-1` |
 | top about 10,000 own cells | 20,306 synthesized cells with the 18 macros | `top-route-6` (open) |
 | 888.8 ps at SS, tile, every mode | setup +33.4 ps, hold +8.4 ps at FF | `tile-route-1` |
-| 888.8 ps at SS, top | setup +5.4 ps, hold +7.0 ps at FF, worst of every mode, through the tile's Liberty view; flat across the hierarchy setup -62.0 ps at SS into tile 7 | `top-route-7`; flat timing open |
+| 888.8 ps at SS, top | setup +5.4 ps, hold +6.3 ps at FF, worst of every mode, through the tile's Liberty view; flat across the hierarchy setup -62.0 ps at SS into tile 7 | `top-route-9`; flat timing open |
 | tile utilization 54% | 53.7% placed, 58.2% routed with the tree and hold buffers | `tile-place-1`, `tile-route-1` |
 | gaps between tiles at most 10 um | 4.06 um | `top-check` on the placed top |
-| SLVT at most 28% of cells | tile 0.42%; top 0.69% (223 of 32,352 cells) | `checks/slvt_share.tcl` on `top-route-7` |
+| SLVT at most 28% of cells | tile 0.42%; top 0.89% (288 of 32,352 cells) | `checks/slvt_share.tcl` on `top-route-9` |
 | static IR, tile share 0.4% | 0.231% VDD, 0.221% VSS (workload); shift 0.035% (estimate) | `tile-route-1`, `checks/shift_ir.tcl` |
-| static IR, top share 2.0% | workload 1.73% VDD, 1.85% VSS; shift load 0.62% VDD, 1.74% VSS; estimates | `top-route-7`, `checks/shift_ir.tcl` |
-| hold buffers under 8% of cell area | tile 3.81%; top 8.27% (5,157 hold cells, 376.1 of 4,547.1 um2) | `checks/hold_buffer_area.tcl` on `top-route-7` (top open after three attempts) |
+| static IR, top share 2.0% | workload 1.73% VDD, 1.85% VSS; shift load 0.62% VDD, 1.74% VSS; estimates | `top-route-9`, `checks/shift_ir.tcl` |
+| hold buffers under 8% of cell area | tile 3.81%; top 8.27% (5,157 hold cells, 376.1 of 4,547.1 um2) | `checks/hold_buffer_area.tcl` on `top-route-9` (top open after four attempts; 7.71% in `top-route-8`, which missed sign-off) |
 | coverage 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 | mutants caught | tile 30 of 30; top 3 survivors, within the bars | sign-off mutants |
-| shift with the real stagger, every chain | routed tile 4 chains, 3,597 bits; routed top 39 chains, 35,446 bits (`top-route-7`) | `tests/shift/run.sh` |
+| shift with the real stagger, every chain | routed tile 4 chains, 3,597 bits; routed top 39 chains, 35,446 bits (`top-route-9`) | `tests/shift/run.sh` |
 
 What is closed:
 
@@ -80,20 +80,22 @@ What is closed:
   so no lockup latch is placed.
 - Clock crossings listed for the top; `crossings`, `routing`, `drc` and
   `lvs` pass on the routed top.
-- The top's whole sign-off run passes (`top-route-7`, `SIGNOFF PASS`, 30
+- The top's whole sign-off run passes (`top-route-9`, `SIGNOFF PASS`, 30
   checks): slack and slew after a last stage that reads sign-off's own
-  parasitics of the final top and swaps threshold flavors only (73 cells,
-  no wire moved), the static drop with the snapshot macros' own M5 straps
+  parasitics of the final top and swaps threshold flavors only (173 cells,
+  no wire moved; first run as `top-route-7`), the static drop with the snapshot macros' own M5 straps
   and a strap pair at each far row end.
 
 What is open:
 
-- Hold buffers at the top take 8.27% of its cell area, against 8%. Three
-  attempts (`top-route-2`, `top-route-5`, `top-route-6`) each lowered the
-  share and missed; most of the cells left end on scan inputs of the
+- Hold buffers at the top take 8.27% of its cell area, against 8%. Four
+  attempts (`top-route-2`, `top-route-5`, `top-route-6`, `top-route-8`)
+  each lowered the share; the last reached 7.71% with a 2 ps margin in the
+  ECO but left one row-bit pin 0.6 ps over the slew limit, so the flow
+  keeps the 10 ps margin; most of the cells left end on scan inputs of the
   output queue and the taps, or sit on the paths from the queue entries
   and the head's slots.
-- Flat timing across the hierarchy fails on `top-route-7`: `func` setup
+- Flat timing across the hierarchy fails on `top-route-9`: `func` setup
   -62.0 ps at SS from `u_tap3` into tile 7's registers, which sign-off
   passes by the tile's view (its scalar setup figures are written at an
   ideal input slew and read 51 ps less than the flat paths at that pin),
