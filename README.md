@@ -37,8 +37,8 @@ build (c) of `runs/top-route-6.rst` (the top rebuilt from its floorplan
 with the grid of commit `3e29757` and the ECO stage of commit `15732bf`)
 with the threshold stage of commit `dc48507`, and from the project's own
 checks on the same databases. Function figures come from the
-sign-off function checks of both levels. A clean clone of commit `15732bf`
-passed `make ci` with an empty home folder in 20 minutes, and so did commit `912d92a`, which adds only records, in 16 minutes.
+sign-off function checks of both levels. A clean clone of commit `0270615`
+passed `make ci` with an empty home folder in 16 minutes, and so did commit `f82514d`, the flow and records of `top-route-9`, in 15 minutes.
 
 | target (specification) | measured | run |
 |---|---|---|
