@@ -142,10 +142,11 @@ foreach bit $::env(SCAN_CHAIN_BITS) {
 # repair put a BUFx2 11 um from the driver of a 145 um net and left the rest
 # of the wire on it. Each net over the slew limit instead gets a buffer
 # halfway to its farthest load, which takes over every load.
-# Routing again moves a net's slew by up to 40 ps, so every net within 15%
-# of the limit is taken.
+# Routing again moves a net's slew by up to 50 ps (a row-bit pin went from
+# under 272 to 320.6 ps in top-route-8), so every net within 20% of the
+# limit is taken.
 set report $::env(RESULTS_DIR)/5_4_eco_slew.rpt
-set_max_transition 272 [current_design]
+set_max_transition 256 [current_design]
 report_check_types -max_slew -violators -scenes [lindex $::env(CORNERS) 0] > $report
 set_max_transition 320 [current_design]
 set source [open $report]
@@ -417,7 +418,10 @@ repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buf
 # own view, and sign-off then read -74.7 ps there. Hold buffers therefore
 # leave 40 ps of setup slack in that view (in a trial on the same database,
 # every hold miss was still repaired, with 5,165 hold cells against 5,160).
-repair_timing -hold -hold_margin 10 -setup_margin 40 -verbose
+# The threshold stage after the ECO mends small hold misses on sign-off's
+# parasitics, so the margin is 2 ps (194 hold buffers against 572 at 10 ps
+# on the routed database of top-route-6).
+repair_timing -hold -hold_margin 2 -setup_margin 40 -verbose
 
 foreach inst [$block getInsts] {
   set name [$inst getName]

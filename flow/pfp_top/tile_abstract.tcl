@@ -68,6 +68,104 @@ set_clock_latency -source 0 [all_clocks]
 # which hides hold misses at the top.
 write_timing_model -library_name pfp_tile_$corner -cell_name pfp_tile $views/pfp_tile_$corner.lib
 
+# INPUT CHECKS
+# write_timing_model leaves out the timing derates and takes each input at
+# an ideal slew, so its setup and hold checks read about 60 ps less than
+# the tile's own paths behind a row input at the top (flat timing of
+# top-route-9, where that input had 270 ps of slew). Each input's checks are
+# measured again here with the derates on, from an input delay of zero at
+# the clock port and without uncertainty, since the top adds its own. They
+# are written as tables over the input's slew, whose last point is the
+# slew limit that the view sets on the input.
+set slews {0 80 160 240 320}
+set period [get_property [get_clocks clk_core] period]
+set inputs [all_inputs -no_clocks]
+unset_input_delay $inputs
+set_input_delay 0 -clock clk_core $inputs
+unset_clock_uncertainty -setup -hold [get_clocks clk_core]
+set checks {}
+
+foreach slew $slews {
+  set_input_transition $slew $inputs
+
+  foreach port $inputs {
+    set name [get_full_name $port]
+
+    foreach edge {rise fall} {
+      set setup [get_property $port slack_max_$edge]
+      set hold [get_property $port slack_min_$edge]
+
+      # Setup is the period less the slack, and hold the negative slack.
+      if {[string is double -strict $setup] && abs($setup) < 1e6} {
+        dict lappend checks "$name setup $edge" [format %.3f [expr {$period - $setup}]]
+      }
+
+      if {[string is double -strict $hold] && abs($hold) < 1e6} {
+        dict lappend checks "$name hold $edge" [format %.3f [expr {-$hold}]]
+      }
+    }
+  }
+}
+
+if {![dict size $checks]} {
+  error "No input of the tile has a timed path to a register."
+}
+
+set source [open $views/pfp_tile_$corner.lib]
+set lines [split [read $source] "\n"]
+close $source
+set patched {}
+set pin ""
+set check ""
+set replaced 0
+
+foreach line $lines {
+  regexp {^\s*} $line indent
+
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set check ""
+  } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> check]} {
+  } elseif {$check ne "" && [regexp {(rise|fall)_constraint\(scalar\)} $line -> edge]} {
+    if {[dict exists $checks "$pin $check $edge"]} {
+      set values [dict get $checks "$pin $check $edge"]
+
+      if {[llength $values] != [llength $slews]} {
+        error "The $check check of $pin ($edge) was timed at [llength $values] of [llength $slews] slews."
+      }
+
+      set line [string map {(scalar) (input_slew)} $line]
+      lappend patched $line
+      set line "$indent  values(\"[join $values {, }]\");"
+      incr replaced
+      set skip 1
+    }
+  } elseif {[info exists skip] && [regexp {^\s*values\(} $line]} {
+    unset skip
+    continue
+  } elseif {[regexp {^\s*lu_table_template\(template_1\)} $line]} {
+    lappend patched "${indent}lu_table_template(input_slew) \{"
+    lappend patched "${indent}  variable_1 : constrained_pin_transition;"
+    lappend patched "${indent}  index_1(\"[join $slews {, }]\");"
+    lappend patched "${indent}\}"
+    lappend patched ""
+  }
+
+  lappend patched $line
+
+  if {[regexp {^\s*direction : input;} $line] && $pin ne "clk"} {
+    lappend patched "${indent}max_transition : [lindex $slews end];"
+  }
+}
+
+if {!$replaced} {
+  error "No setup or hold check of the written view was replaced."
+}
+
+set target [open $views/pfp_tile_$corner.lib w]
+puts -nonewline $target [join $patched "\n"]
+close $target
+puts "View: $replaced input checks timed over slews of [join $slews {, }] ps"
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/pfp_tile.lef
 }
