@@ -207,14 +207,59 @@ if {$parasitics} {
 }
 
 # UNCONSTRAINED ENDPOINTS
+# check_setup also lists an endpoint whose only check is a set_max_delay
+# from a port without an input delay, such as the tile chains' head flops in
+# func. Such an endpoint is bounded when the timer finds a path to it with a
+# finite slack, and unconstrained otherwise.
 with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock }
 puts $text
+set section ""
+set counts {}
+set listed {}
 
 foreach line [split [string trim $text] "\n"] {
   if {[regexp {^Warning: There (?:are|is) (\d+) (.*)\.$} $line -> count what]} {
-    lappend failures "$count $what"
-  } elseif {$line ne "" && ![regexp {^  \S} $line]} {
+    set section $what
+    dict set counts $what $count
+  } elseif {$section ne "" && [regexp {^  (\S+)$} $line -> name]} {
+    dict lappend listed $section $name
+  } elseif {$line ne ""} {
     lappend failures "check_setup line not understood: $line"
+  }
+}
+
+dict for {what count} $counts {
+  set names [expr {[dict exists $listed $what] ? [dict get $listed $what] : {}}]
+
+  if {[llength $names] != $count} {
+    lappend failures "check_setup counts $count $what but lists [llength $names]"
+  } elseif {$what ni {"unconstrained endpoint" "unconstrained endpoints"}} {
+    lappend failures "$count $what"
+  } else {
+    set free {}
+    set bounded 0
+    set worst ""
+
+    foreach name $names {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} { error "$label: endpoint $name from check_setup not found" }
+      set paths [find_timing_paths -to $pin -path_delay max -group_path_count 1]
+      set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : ""}]
+
+      if {[string is double -strict $slack] && abs($slack) < 1e6} {
+        incr bounded
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+      } else {
+        lappend free $name
+      }
+    }
+
+    if {$bounded} {
+      puts [format "%s: %d endpoints that check_setup lists are bounded by a maximum delay, worst slack %.2f ps" $label $bounded $worst]
+    }
+    if {[llength $free]} {
+      lappend failures "[llength $free] unconstrained endpoints, first [lindex $free 0]"
+    }
   }
 }
 

@@ -27,10 +27,16 @@ The tile as a hard macro
 - The tile routes signals on M1 to M6, and its power grid ends in M6 straps,
   which are its power pins. The top's M7 straps drop onto them. No top signal
   is routed over a tile.
-- The tile's timing views are Liberty files at SS and FF. Each view is written
-  in its own session from a constraint file without a driving cell, since a
-  driving cell on the clock port would be counted into every arc and hide hold
-  at the top.
+- The tile's timing views are Liberty files at SS, TT and FF. Each view is
+  written in its own session from a constraint file without a driving cell,
+  since a driving cell on the clock port would be counted into every arc and
+  hide hold at the top.
+- The setup and hold checks at the tile's inputs are timed again after the
+  view is written, with the 5% derates on, and stored as tables over the
+  input slew from 0 to 320 ps. Every input carries a 320 ps slew limit, the
+  top's own limit. OpenSTA's model writer leaves out the derates and takes an
+  ideal input slew, and its view passed row inputs of tile 7 at +5.4 ps that
+  flat timing read at -62.0 ps. With the tables, the same top reads -67.2 ps.
 - The top is timed against the tile's views, and our own flat timing script
   checks the paths across the tile boundary. The tile is closed with some
   hold margin to cover the difference between the two.

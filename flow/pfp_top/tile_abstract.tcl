@@ -34,11 +34,13 @@ if {$routed} {
 
 # CONSTRAINTS
 # The tile's functional SDC is read without set_driving_cell, because
-# write_timing_model would count the driving cell into every arc.
+# write_timing_model would count the driving cell into every arc. Its input
+# delays are left out too, since the model does not use them and the input
+# checks below set their own.
 set source [open $::env(TILE_SDC)]
 set text [string map [list "\\\n" " "] [read $source]]
 close $source
-set lines [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*set_driving_cell\s}]
+set lines [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*(set_driving_cell|set_input_delay)\s}]
 
 set stripped $views/pfp_tile_$corner.sdc
 set target [open $stripped w]
@@ -80,7 +82,6 @@ write_timing_model -library_name pfp_tile_$corner -cell_name pfp_tile $views/pfp
 set slews {0 80 160 240 320}
 set period [get_property [get_clocks clk_core] period]
 set inputs [all_inputs -no_clocks]
-unset_input_delay $inputs
 set_input_delay 0 -clock clk_core $inputs
 unset_clock_uncertainty -setup -hold [get_clocks clk_core]
 set checks {}
