@@ -110,7 +110,7 @@ $(eval $(call stamp,top_cts,$(STAMPS)/top_place.md5 $(TOP_BACK_END) flow/common/
 $(eval $(call stamp,top_grt,$(STAMPS)/top_cts.md5,$(TOP_GRT_SETTINGS)))
 $(eval $(call stamp,top_route,$(STAMPS)/top_grt.md5))
 $(eval $(call stamp,top_eco,$(STAMPS)/top_route.md5 flow/pfp_top/eco.tcl))
-$(eval $(call stamp,top_vt,$(STAMPS)/top_eco.md5 flow/pfp_top/vt_eco.tcl))
+$(eval $(call stamp,top_vt,$(STAMPS)/top_eco.md5 flow/pfp_top/vt_eco.tcl constraints/pfp_top/func.sdc))
 $(eval $(call stamp,top_final,$(STAMPS)/top_vt.md5 $(TILE_VIEWS)/pfp_tile.gds))
 
 .PHONY: top-synth top-floorplan top-place top-check top-ir top-cts top-grt top-route top-eco top-final
@@ -175,6 +175,7 @@ $(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_ECO_SIGNOFF)/parasitics/SS.spef $(STAMPS
 	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_VT_RESULTS)/6_0_routed.odb
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_VT_RESULTS)/6_0_routed.sdc
 	$(TOP_ORFS) FLOW_VARIANT=vt 'DONT_USE_CELLS=$(TOP_DONT_USE)' SIGNOFF_PARASITICS=$(CURDIR)/$(TOP_ECO_SIGNOFF)/parasitics \
+	  TOP_FUNC_SDC=$(CURDIR)/constraints/pfp_top/func.sdc \
 	  run RUN_SCRIPT=$(CURDIR)/flow/pfp_top/vt_eco.tcl RUN_LOG_NAME_STEM=6_0_vt_eco
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_VT_RESULTS)/6_final.sdc
 	$(TOP_ORFS) FLOW_VARIANT=vt 'DONT_USE_CELLS=$(TOP_DONT_USE)' do-6_report

@@ -6,8 +6,17 @@
 # threshold flavors only. The flavors of a cell share its outline and pins,
 # so no wire moves and the parasitics stay those of the final layout.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_routed.odb 6_0_routed.sdc
-set_propagated_clock [all_clocks]
+
+# The SDC that the flow writes holds the port budgets' reference registers
+# as the tree stage chose them, and their arrivals have moved since: in
+# top-route-10 sign-off counted corr_ready from a register 14 ps later and
+# read setup -9.4 ps where this stage had read +5.1 ps. The session
+# therefore starts without constraints and reads the mode's own file once
+# the parasitics are in, so that the budgets count from today's mean.
+set no_constraints $::env(RESULTS_DIR)/6_0_none.sdc
+close [open $no_constraints w]
+load_design 6_0_routed.odb 6_0_none.sdc
+file delete $no_constraints
 set block [ord::get_db_block]
 
 # SIGN-OFF PARASITICS
@@ -57,6 +66,9 @@ foreach corner $::env(CORNERS) {
 }
 
 report_parasitic_annotation -report_unannotated
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FUNC_SDC)
+set_propagated_clock [all_clocks]
 
 lassign $::env(CORNERS) slow fast
 
@@ -380,6 +392,47 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
 }
+
+# CLOCK PIN SLEW
+# Sign-off holds register clock pins to 60 ps at TT, a corner that this
+# stage does not load. At SS the same pins read about 1.18 times their TT
+# slew (u_tap3/tile_row_valid: 73.5 against 62.3 ps in top-route-10), so a
+# leaf whose register reads over 65 ps at SS takes SLVT, where hold and
+# setup keep their margins.
+set clock_slew_target 65.0
+set leaves {}
+
+foreach pin [all_registers -clock_pins] {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > $clock_slew_target && $slew < 1e6} {
+    set driver [clock_driver [[sta::sta_to_db_pin $pin] getInst]]
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      dict set leaves [$driver getName] $driver
+    }
+  }
+}
+
+set changed 0
+
+dict for {name inst} $leaves {
+  set hold_before [sta::worst_slack_cmd min]
+  set setup_before [sta::worst_slack_cmd max]
+  set master [[$inst getMaster] getName]
+  if {![swap $inst SL]} {
+    continue
+  }
+
+  set hold_floor [expr {min($hold_before, $hold_margin * 1e-12)}]
+  set setup_floor [expr {min($setup_before, $setup_margin * 1e-12)}]
+  if {[sta::worst_slack_cmd min] < $hold_floor || [sta::worst_slack_cmd max] < $setup_floor} {
+    replace_cell $name $master
+    dict unset swaps $name
+  } else {
+    incr changed
+  }
+}
+
+report_state "Clock pin slew, [dict size $leaves] leaves over [format %.0f $clock_slew_target] ps, $changed to SLVT"
 
 dict for {name masters} $swaps {
   puts "Swapped $name: [join $masters { -> }]"
