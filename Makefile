@@ -11,13 +11,15 @@ all: tile-place
 # A fresh checkout gives every committed file a new date while build/ keeps
 # its results. Each stage therefore depends on a stamp holding the md5 sums of
 # its inputs and its settings, and the stamp is rewritten only when they
-# change. The stamp lines run under make -n too, so that a dry run lists the
-# stages that would really run.
+# change. The sums name each file by its path in the checkout, so that a
+# checkout in another folder finds its stamps current. The stamp lines run
+# under make -n too, so that a dry run lists the stages that would really
+# run.
 STAMPS := build/stamps
 
 define stamp
 $(STAMPS)/$(1).md5: $(2) FORCE
-	+@mkdir -p $(STAMPS) && { md5sum $(2) $(if $(3),&& echo '$(3)'); } > $$@.new
+	+@mkdir -p $(STAMPS) && { md5sum $(patsubst $(CURDIR)/%,%,$(2)) $(if $(3),&& echo '$(3)'); } > $$@.new
 	+@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 
