@@ -144,7 +144,7 @@ recorded in ``runs/``.
        shared write bus.
      - Top clock tree and hold repair, with the hold-buffer area script at
        each level.
-     - open: on the routed top of ``top-route-4`` 9,675 hold cells took 14.52% of the cell area against 8%; the banks' clock pins hung up to 217 um from their own buffers, and gated groups near the tree's root ran 50 to 100 ps early. The tree stage of commit ``49e75f4`` puts a buffer beside each SRAM clock pin and delays early clock gates, and the ECO balances the gates again from its extraction: 5,157 hold cells, 8.27% (``top-route-6``, build (c), unchanged by the threshold stage of ``top-route-9``); a 2 ps hold margin in the ECO reached 7.71% but cost a slew miss at sign-off (``top-route-8``), and the item stays listed with 8.27%
+     - passed on ``top-route-10``: 3,876 hold cells, 6.30% of the top's cell area. Before that, 9,675 hold cells took 14.52% on ``top-route-4``, where the banks' clock pins hung up to 217 um from their own buffers and gated groups near the tree's root ran 50 to 100 ps early; the tree stage of commit ``49e75f4`` puts a buffer beside each SRAM clock pin and delays early clock gates, the ECO balances the gates again from its extraction (8.27%, ``top-route-6``), and the ECO's hold margin is 2 ps
    * - R11
      - A SystemVerilog package (``rtl/pfp_pkg.sv``) breaks the requirement that
        the RTL is Verilog that a plain Verilog reader accepts.
@@ -165,7 +165,7 @@ recorded in ``runs/``.
        and the twirl XOR leaves the path.
      - Tile synthesis and placement at SS with scan, clock gates, OCV and
        uncertainty, the worst paths read and recorded.
-     - passed at sign-off of the routed tile (``tile-route-1``): setup +33.4 ps at SS, 91 SLVT cells of 21,479 (0.4%). Open across the hierarchy: the top's sign-off passes the row inputs of tile 7 by its Liberty view (+5.4 ps, ``top-route-9``), and flat timing reads -62.0 ps at SS from ``u_tap3`` through the product tree
+     - passed at sign-off of the routed tile (``tile-route-1``): setup +33.4 ps at SS, 91 SLVT cells of 21,479 (0.4%). Across the hierarchy, flat timing of ``top-route-10`` meets setup into the tiles by 10.1 ps at SS; the top's sign-off reads the same row inputs through the tile's views, whose input checks are now timed with the derates and over the input slew (the earlier views passed ``top-route-9`` at +5.4 ps where flat timing read -62.0 ps)
    * - R13
      - The platform's models of both macros OR written data into the old
        word, so a tableau reload or a second snapshot reads wrong data. The

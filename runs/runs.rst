@@ -33,6 +33,7 @@ run                        commit    stage reached  WNS (ps)   TNS     hold     
 ``top-route-7`` (k)        9ea6efd   sign-off PASS  +5.4       0       +7.0      0         0      4,547 um2
 ``top-route-8`` (l)        edb830a   sign-off part  +2.4       0       +1.9      0         0      4,520 um2
 ``top-route-9`` (k)        dc48507   sign-off PASS  +5.4       0       +6.3      0         0      4,547 um2
+``top-route-10`` (m)       f92bc53   sign-off FAIL  -9.4       -113    +5.0      0         0      4,497 um2
 =========================  ========  =============  =========  ======  ========  ========  =====  ===========
 
 The top's cell area leaves out the 18 macros. (b) hold as repaired by the
@@ -72,3 +73,7 @@ stage of commit ``dc48507``.
 ``top-route-6`` and the threshold stage in four versions, judged by the
 sign-off checks of slack, clocks and electrical only (failed on one slew
 pin, 0.3206 ns); figures are of the third version.
+(m) the top rebuilt from synthesis against the tile's views with input
+checks timed again (commit ``f92bc53``), with the ECO's 2 ps hold margin
+and the threshold stage; its setup miss is one port path, and the old
+views had read the row inputs about 60 ps faster than flat timing.

@@ -19,16 +19,16 @@ pfp_top,bench_first_word_latency,7
 pfp_top,bench_layer_cycles,32
 pfp_top,bench_sustained_end_ns,54177.8
 pfp_top,bench_sustained_start_ns,45606
-pfp_top,cell_area_um2,4547.08
+pfp_top,cell_area_um2,4497.24
 pfp_top,core_area_um2,104407
 pfp_top,die_area_um2,106286
-pfp_top,excepted_endpoints,354
+pfp_top,excepted_endpoints,352
 pfp_top,exceptions,26
-pfp_top,hold_slack_ns,0.006255
+pfp_top,hold_slack_ns,0.005003
 pfp_top,max_delays_ns,6.8888
 pfp_top,period_ns,0.8888
-pfp_top,power_mw,92.0305
-pfp_top,setup_slack_ns,0.005396
+pfp_top,power_mw,91.984
+pfp_top,setup_slack_ns,-0.009419
 pfp_top,synth_cells,20306
 pfp_top,timed_endpoints,53916
-pfp_top,wire_length_um,962252
+pfp_top,wire_length_um,962879

@@ -12,33 +12,36 @@ snapshot SRAMs.
 
 <img src="runs/pictures/pfp_top_routed_small.png" alt="routed pfp_top" height="300"> <img src="runs/pictures/pfp_tile_routed_small.png" alt="routed pfp_tile" height="300">
 
-The routed top after its ECO (left, M7 to M9 hidden; the picture is of `top-route-6` build (c), whose shapes the threshold stage of `top-route-9` left as they were) and the routed tile (right).
+The routed top after its ECO and threshold stage (left, `top-route-10`, M7 to M9 hidden) and the routed tile (right).
 
 ## Status
 
-The design is **not signed off**. Both levels pass their whole sign-off
-runs: the tile with `SIGNOFF PASS` on commit `7a04997`, on the tile's
-current GDS, with the figures of `runs/tile-route-1.rst`, and the top with
-`SIGNOFF PASS` on run `top-route-9` (30 checks passed). Two of the
-project's own checks still fail at the top, the hold-buffer share (8.27%
-against 8%) and flat timing across the hierarchy (setup -62.0 ps into
-tile 7), and no single `make signoff` from a clean checkout has produced
-these figures yet: the top of `top-route-9` was built at commit `15732bf`
-and given the threshold stage of commit `dc48507`. The misses are listed
-below and in `signoff/pending`. The
+The design is **not signed off**. The tile passes its whole sign-off run
+(`SIGNOFF PASS` on commit `7a04997`, on the tile's current GDS, with the
+figures of `runs/tile-route-1.rst`). The top's whole run ends `SIGNOFF
+FAIL` on `top-route-10` (27 checks passed; slack, electrical and clocks
+failed by 9.4 ps of setup on one port path, three slew pins at up to
+0.3322 ns and one clock pin at 62.3 ps). That run is the first against
+the tile's new Liberty views, whose input checks are timed again with the
+derates and over the input slew: the old views read the row inputs about
+60 ps faster than the tile's own paths, and the top's earlier `SIGNOFF
+PASS` (`top-route-9`) rested on that. Flat timing across the hierarchy now
+meets setup into the tiles, and still fails on hold out of the tiles
+(-4.2 ps at FF) and on the port paths. No single `make signoff` from a
+clean checkout has produced these figures; the top of `top-route-10` was
+built by `make top-final` at commit `f92bc53` on the tile of
+`tile-route-1`. The misses are listed below and in `signoff/pending`. The
 RTL is frozen at commit `c8b990b`; the later changes (a simulation-only
 assertion in the tile and a head flop on each tile chain at the top) are
 described in the specification under RTL freeze.
 
 Tile figures come from the sign-off run of commit `a27b0bb` on the tile
 built at commit `8afb75c`, with the same figures as `runs/tile-route-1.rst`.
-Top figures come from the whole sign-off run of `runs/top-route-9.rst`:
-build (c) of `runs/top-route-6.rst` (the top rebuilt from its floorplan
-with the grid of commit `3e29757` and the ECO stage of commit `15732bf`)
-with the threshold stage of commit `dc48507`, and from the project's own
-checks on the same databases. Function figures come from the
-sign-off function checks of both levels. A clean clone of commit `0270615`
-passed `make ci` with an empty home folder in 16 minutes, and so did commit `f82514d`, the flow and records of `top-route-9`, in 15 minutes.
+Top figures come from the whole sign-off run of `runs/top-route-10.rst`
+and from the project's own checks on the same databases, flat timing with
+the script of commit `a6497a0`. Function figures come from the sign-off
+function checks of both levels. A clean clone of commit `a6497a0` passed
+`make ci` with an empty home folder in 15 minutes.
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -47,13 +50,13 @@ passed `make ci` with an empty home folder in 16 minutes, and so did commit `f82
 | tile about 21,000 cells | 20,516 synthesized, 19,464 logic cells routed | `tile-route-1` |
 | top about 10,000 own cells | 20,306 synthesized cells with the 18 macros | `top-route-6` (open) |
 | 888.8 ps at SS, tile, every mode | setup +33.4 ps, hold +8.4 ps at FF | `tile-route-1` |
-| 888.8 ps at SS, top | setup +5.4 ps, hold +6.3 ps at FF, worst of every mode, through the tile's Liberty view; flat across the hierarchy setup -62.0 ps at SS into tile 7 | `top-route-9`; flat timing open |
+| 888.8 ps at SS, top | setup -9.4 ps (one port path, 35 endpoints), hold +5.0 ps at FF, worst of every mode, through the tile's new views; flat across the hierarchy setup +10.1 ps into the tiles, hold -4.2 ps at FF out of them | `top-route-10` (open) |
 | tile utilization 54% | 53.7% placed, 58.2% routed with the tree and hold buffers | `tile-place-1`, `tile-route-1` |
 | gaps between tiles at most 10 um | 4.06 um | `top-check` on the placed top |
-| SLVT at most 28% of cells | tile 0.42%; top 0.89% (288 of 32,352 cells) | `checks/slvt_share.tcl` on `top-route-9` |
+| SLVT at most 28% of cells | tile 0.42%; top 1.27% (399 of 31,462 cells) | `checks/slvt_share.tcl` on `top-route-10` |
 | static IR, tile share 0.4% | 0.231% VDD, 0.221% VSS (workload); shift 0.035% (estimate) | `tile-route-1`, `checks/shift_ir.tcl` |
-| static IR, top share 2.0% | workload 1.73% VDD, 1.85% VSS; shift load 0.62% VDD, 1.74% VSS; estimates | `top-route-9`, `checks/shift_ir.tcl` |
-| hold buffers under 8% of cell area | tile 3.81%; top 8.27% (5,157 hold cells, 376.1 of 4,547.1 um2) | `checks/hold_buffer_area.tcl` on `top-route-9` (top open after four attempts; 7.71% in `top-route-8`, which missed sign-off) |
+| static IR, top share 2.0% | workload 1.73% VDD, 1.85% VSS; shift load 0.62% VDD, 1.74% VSS (`top-route-9`); estimates | `top-route-10`, `checks/shift_ir.tcl` |
+| hold buffers under 8% of cell area | tile 3.81%; top 6.30% (3,876 hold cells, 283.1 of 4,497.2 um2) | `checks/hold_buffer_area.tcl` on `top-route-10` |
 | coverage 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 | mutants caught | tile 30 of 30; top 3 survivors, within the bars | sign-off mutants |
 | shift with the real stagger, every chain | routed tile 4 chains, 3,597 bits; routed top 39 chains, 35,446 bits (`top-route-9`) | `tests/shift/run.sh` |
@@ -80,29 +83,41 @@ What is closed:
   so no lockup latch is placed.
 - Clock crossings listed for the top; `crossings`, `routing`, `drc` and
   `lvs` pass on the routed top.
-- The top's whole sign-off run passes (`top-route-9`, `SIGNOFF PASS`, 30
-  checks): slack and slew after a last stage that reads sign-off's own
-  parasitics of the final top and swaps threshold flavors only (173 cells,
-  no wire moved; first run as `top-route-7`), the static drop with the snapshot macros' own M5 straps
-  and a strap pair at each far row end.
+- The tile's Liberty views (`make tile-views`): OpenSTA's model writer
+  leaves out the derates and takes an ideal input slew, so each input's
+  setup and hold are timed again and written as tables over the input
+  slew, with the top's 320 ps limit on every input (`top-route-10`). On
+  the same top the new views read what flat timing reads (-67.2 ps against
+  -62.0 ps into tile 7, where the old views read +5.4 ps).
+- The top's hold-buffer share: 6.30% on `top-route-10`, against 8.27%
+  before, with the ECO's hold margin at 2 ps.
+- Clock crossings, routing, DRC, LVS, the static drop (with the snapshot
+  macros' own M5 straps and a strap pair at each far row end), mutants and
+  coverage pass on the routed top.
 
 What is open:
 
-- Hold buffers at the top take 8.27% of its cell area, against 8%. Four
-  attempts (`top-route-2`, `top-route-5`, `top-route-6`, `top-route-8`)
-  each lowered the share; the last reached 7.71% with a 2 ps margin in the
-  ECO but left one row-bit pin 0.6 ps over the slew limit, so the flow
-  keeps the 10 ps margin; most of the cells left end on scan inputs of the
-  output queue and the taps, or sit on the paths from the queue entries
-  and the head's slots.
-- Flat timing across the hierarchy fails on `top-route-9`: `func` setup
-  -62.0 ps at SS from `u_tap3` into tile 7's registers, which sign-off
-  passes by the tile's view (its scalar setup figures are written at an
-  ideal input slew and read 51 ps less than the flat paths at that pin),
-  39 unconstrained scan inputs in `func`, and input hold in `shift` and
-  `capture` at -15.8 ps (SS) and -36.1 ps (FF), which comes from a
-  different reference register for the port budgets, since the flat
-  session's mean clock arrival takes in the tiles' registers.
+- The top's whole sign-off run fails on `top-route-10` by three small
+  misses. Setup from `corr_ready` into the output register misses by
+  9.4 ps, because the threshold stage counted the port budgets from the
+  reference register that the flow's written SDC holds since the tree
+  stage and saw +5.1 ps. Two spine nets from the head to the taps reach
+  0.3322 ns of slew after the ECO's routing, and one clock pin reads
+  62.3 ps at TT. Commit `b935505` has the threshold stage read the `func`
+  SDC after sign-off's parasitics, the ECO take slew nets within 30% of the
+  limit and leaf buffers of slow clock pins take SLVT; it is tried in
+  `top-route-11`.
+- Flat timing across the hierarchy fails on `top-route-10`: hold from the
+  tiles' `rdo_data` registers into the gather register by 4.2 ps at FF in
+  `func` (0.28 ps in the test modes), since the views' output arcs are
+  those of the model writer and were not timed again, and the port paths
+  (setup -39.3 ps from `corr_ready` at SS, input hold -47.6 ps at SS and
+  -34.7 ps at FF in the test modes), since the flat session's mean clock
+  arrival takes in the tiles' registers and picks another reference
+  register than sign-off.
+- The chain description and the shift simulation of `top-route-10`, and
+  its shift-load drop, are not recorded yet; the figures in the table are
+  of `top-route-9`.
 - The top's own cell count is twice the specification's estimate.
 - Three mutant survivors at the top (`runs/function-2.rst`). A fresh
   reading found no check at the ports that the specification supports
@@ -127,13 +142,8 @@ Known weaknesses, found by reading the results and the RTL, not yet acted on:
 - The ECO stage routes every net again, because the router does not keep
   the wires of untouched nets, so its own repairs are judged only after the
   new routes; the threshold stage after it can only swap flavors.
-- Six row inputs of tiles 6 and 7 see 321 to 344 ps of slew at SS. The
-  tile's Liberty view sets no slew limit on its inputs, so sign-off does
-  not count them; the threshold stage's 320 ps limit does, and their
-  drivers are SLVT already.
-- The tile's Liberty view gives scalar setup and hold figures, written at
-  an ideal input slew, so it reads row inputs with a slow edge as faster
-  than they are (22 ps at 95 ps of slew).
+- The ECO stage reads the SDC that the flow wrote, whose port budgets
+  count from the reference registers of the tree stage.
 - For up to six `clk_rd` edges after `rst_core_n` falls, the snapshot port
   still takes reads and a release of the discarded snapshot, until the cleared
   full flag has crossed. A `reg_req` still high when `rst_reg_n` ends is taken
