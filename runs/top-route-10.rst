@@ -114,6 +114,8 @@ Own checks
 
   PASS slvt_share pfp_top: 399 of 31462 cells SLVT, 1.27% against 28%, area 50.3 of 4497.2 um2 (1.12%), 6_final.odb
   PASS hold_buffer_area pfp_top: 3876 hold cells, 283.1 of 4497.2 um2 (6.30%) against 8%, 3852 named hold, 2732 new since placement and needed by hold at FF, 2708 both, 6_final.odb
+  PASS shift_ir pfp_top: VDD 0.622% (4.35 mV), VSS 1.738% (12.17 mV), against 2.0% at 1.0 times the load (2.5% at 1.25 times), ... estimate from a flop toggle rate of 0.5 per shift cycle
+  SHIFT PASS: 39 chains, 35446 bits checked at scan_out, 34091 flops checked after each of 10 shifts
 
 The hold cells fell from 5,157 to 3,876: the tree's repair now finished
 within its margin, and the ECO added 136 hold buffers with its 2 ps margin.
@@ -171,13 +173,17 @@ Not done or still open
   ``top-route-11``.
 - The ECO stage, like the threshold stage before that commit, reads the
   SDC that the flow wrote, with the tree stage's reference registers.
-- The view's output arcs are not timed again, and flat hold reads the
-  tiles' outputs 4.2 ps worse than sign-off.
+- The view's output arcs are not timed again. On the path of the flat
+  hold miss, the tile's own path from its clock pin to ``rdo_data[106]``
+  takes 168.3 ps at FF with the early derate in flat timing, and the
+  view's arc gives 176.4 ps at sign-off, which is the underated delay:
+  the model writer leaves out the derates here too. The fast view's output
+  arcs should take the early derate and the slow view's the late one.
 - A second make started in the same build area (the own checks beside
   the chains and the shift simulation) raced on the stamps and started the
   top's placement again; it was stopped before the tree stage. The
   placement it wrote was compared cell by cell with the tree stage's input
   (33,649 cells in place, the other 1,311 moved by the tree's legalizer),
   and the later stages' dates were set back. The chain description
-  (``scan/pfp_top_chains.txt``) comes from this top; its shift simulation
-  and shift-load drop were run afterwards, one make at a time.
+  (``scan/pfp_top_chains.txt``), the shift simulation and the shift-load
+  drop above come from this top, run afterwards one make at a time.

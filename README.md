@@ -55,11 +55,11 @@ function checks of both levels. A clean clone of commit `a6497a0` passed
 | gaps between tiles at most 10 um | 4.06 um | `top-check` on the placed top |
 | SLVT at most 28% of cells | tile 0.42%; top 1.27% (399 of 31,462 cells) | `checks/slvt_share.tcl` on `top-route-10` |
 | static IR, tile share 0.4% | 0.231% VDD, 0.221% VSS (workload); shift 0.035% (estimate) | `tile-route-1`, `checks/shift_ir.tcl` |
-| static IR, top share 2.0% | workload 1.73% VDD, 1.85% VSS; shift load 0.62% VDD, 1.74% VSS (`top-route-9`); estimates | `top-route-10`, `checks/shift_ir.tcl` |
+| static IR, top share 2.0% | workload 1.73% VDD, 1.85% VSS; shift load 0.62% VDD, 1.74% VSS; estimates | `top-route-10`, `checks/shift_ir.tcl` |
 | hold buffers under 8% of cell area | tile 3.81%; top 6.30% (3,876 hold cells, 283.1 of 4,497.2 um2) | `checks/hold_buffer_area.tcl` on `top-route-10` |
 | coverage 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 | mutants caught | tile 30 of 30; top 3 survivors, within the bars | sign-off mutants |
-| shift with the real stagger, every chain | routed tile 4 chains, 3,597 bits; routed top 39 chains, 35,446 bits (`top-route-9`) | `tests/shift/run.sh` |
+| shift with the real stagger, every chain | routed tile 4 chains, 3,597 bits; routed top 39 chains, 35,446 bits (`top-route-10`) | `tests/shift/run.sh` |
 
 What is closed:
 
@@ -110,14 +110,12 @@ What is open:
 - Flat timing across the hierarchy fails on `top-route-10`: hold from the
   tiles' `rdo_data` registers into the gather register by 4.2 ps at FF in
   `func` (0.28 ps in the test modes), since the views' output arcs are
-  those of the model writer and were not timed again, and the port paths
+  those of the model writer, without the derates (8 ps on the worst
+  path), and the port paths
   (setup -39.3 ps from `corr_ready` at SS, input hold -47.6 ps at SS and
   -34.7 ps at FF in the test modes), since the flat session's mean clock
   arrival takes in the tiles' registers and picks another reference
   register than sign-off.
-- The chain description and the shift simulation of `top-route-10`, and
-  its shift-load drop, are not recorded yet; the figures in the table are
-  of `top-route-9`.
 - The top's own cell count is twice the specification's estimate.
 - Three mutant survivors at the top (`runs/function-2.rst`). A fresh
   reading found no check at the ports that the specification supports
