@@ -142,11 +142,11 @@ foreach bit $::env(SCAN_CHAIN_BITS) {
 # repair put a BUFx2 11 um from the driver of a 145 um net and left the rest
 # of the wire on it. Each net over the slew limit instead gets a buffer
 # halfway to its farthest load, which takes over every load.
-# Routing again moves a net's slew by up to 80 ps (two spine nets went from
-# under 256 to 0.33 ns in top-route-10), so every net within 30% of the
+# Routing again moves a net's slew by up to 50 ps (a row-bit pin went from
+# under 272 to 320.6 ps in top-route-8), so every net within 20% of the
 # limit is taken.
 set report $::env(RESULTS_DIR)/5_4_eco_slew.rpt
-set_max_transition 224 [current_design]
+set_max_transition 256 [current_design]
 report_check_types -max_slew -violators -scenes [lindex $::env(CORNERS) 0] > $report
 set_max_transition 320 [current_design]
 set source [open $report]
