@@ -144,16 +144,20 @@ foreach bit $::env(SCAN_CHAIN_BITS) {
 # halfway to its farthest load, which takes over every load.
 # Routing again moves a net's slew by up to 50 ps (a row-bit pin went from
 # under 272 to 320.6 ps in top-route-8), so every net within 20% of the
-# limit is taken.
+# limit is taken. A net of three loads or fewer is taken within 30%: two
+# spine nets to the taps went from under 256 ps to 0.33 ns in top-route-10.
+# Nets with more loads stay at 20%, since one buffer then takes them all
+# (at 30%, a 52-load scan enable net went to 0.469 ns in top-route-11).
 set report $::env(RESULTS_DIR)/5_4_eco_slew.rpt
-set_max_transition 256 [current_design]
+set few_loads_slew 224
+set_max_transition $few_loads_slew [current_design]
 report_check_types -max_slew -violators -scenes [lindex $::env(CORNERS) 0] > $report
 set_max_transition 320 [current_design]
 set source [open $report]
 set slew_nets {}
 
 foreach line [split [read $source] "\n"] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name slew]} {
     continue
   }
 
@@ -169,7 +173,9 @@ foreach line [split [read $source] "\n"] {
   }
 
   set net [$db_pin getNet]
-  dict set slew_nets [$net getName] $net
+  if {$slew >= 256 || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 4} {
+    dict set slew_nets [$net getName] $net
+  }
 }
 
 close $source
@@ -409,6 +415,33 @@ dict for {name slack} $skew_registers {
 }
 
 puts "ECO: [dict size $skew_registers] registers behind input ports take $clock_buffers clock buffers"
+
+# CLOCK PIN SLEW
+# Sign-off holds register clock pins to 60 ps at TT, about 70 ps at SS. A
+# register far out on its leaf (u_tap3/tile_row_valid: 38 um from the leaf
+# buffer, 73.5 ps at SS and 62.3 ps at TT in top-route-10, where an SLVT
+# leaf buffer changed nothing) takes a buffer of its own beside it. The
+# repair below sees the later clock.
+set slow_clock_pins {}
+
+foreach pin [all_registers -clock_pins] {
+  set db_pin [sta::sta_to_db_pin $pin]
+  set master [[$db_pin getInst] getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} {
+    continue
+  }
+
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > 65.0 && $slew < 1e6} {
+    lappend slow_clock_pins $db_pin
+  }
+}
+
+foreach clock_pin $slow_clock_pins {
+  delay_clock_pin $clock_pin 1
+}
+
+puts "ECO: [llength $slow_clock_pins] register clock pins over 65 ps at SS take a buffer of their own"
 
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 
