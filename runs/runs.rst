@@ -34,6 +34,8 @@ run                        commit    stage reached  WNS (ps)   TNS     hold     
 ``top-route-8`` (l)        edb830a   sign-off part  +2.4       0       +1.9      0         0      4,520 um2
 ``top-route-9`` (k)        dc48507   sign-off PASS  +5.4       0       +6.3      0         0      4,547 um2
 ``top-route-10`` (m)       f92bc53   sign-off FAIL  -9.4       -113    +5.0      0         0      4,497 um2
+``top-route-11`` (n)       b935505   sign-off FAIL  +3.2       0       +0.9      0         0      4,548 um2
+``top-route-12`` (n)       d87ac97   sign-off FAIL  +5.1       0       +2.6      0         0      4,497 um2
 =========================  ========  =============  =========  ======  ========  ========  =====  ===========
 
 The top's cell area leaves out the 18 macros. (b) hold as repaired by the
@@ -77,3 +79,7 @@ pin, 0.3206 ns); figures are of the third version.
 checks timed again (commit ``f92bc53``), with the ECO's 2 ps hold margin
 and the threshold stage; its setup miss is one port path, and the old
 views had read the row inputs about 60 ps faster than flat timing.
+(n) the threshold stage reading the ``func`` SDC after sign-off's
+parasitics: ``top-route-11`` with the ECO at 30% of the slew limit on
+``top-route-10``'s routed database (49 slew pins), ``top-route-12`` on
+``top-route-10``'s ECO (3 slew pins and one clock pin 0.18 ps over).

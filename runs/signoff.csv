@@ -24,11 +24,11 @@ pfp_top,core_area_um2,104407
 pfp_top,die_area_um2,106286
 pfp_top,excepted_endpoints,352
 pfp_top,exceptions,26
-pfp_top,hold_slack_ns,0.005003
+pfp_top,hold_slack_ns,0.002625
 pfp_top,max_delays_ns,6.8888
 pfp_top,period_ns,0.8888
-pfp_top,power_mw,91.984
-pfp_top,setup_slack_ns,-0.009419
+pfp_top,power_mw,91.9888
+pfp_top,setup_slack_ns,0.005143
 pfp_top,synth_cells,20306
 pfp_top,timed_endpoints,53916
 pfp_top,wire_length_um,962879
