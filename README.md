@@ -43,8 +43,8 @@ and the project's own checks on the same databases; the chain description,
 the shift simulation, the shift-load drop and flat timing (script of
 commit `a6497a0`) are of `top-route-10`, whose cells and wires
 `top-route-12` keeps. Function figures come from the sign-off function
-checks of both levels. A clean clone of commit `6e8b8c8` passed `make ci`
-with an empty home folder in 15 minutes.
+checks of both levels. A clean clone of commit `57ca58c` passed `make ci`
+with an empty home folder in 19 minutes, beside two flow runs.
 
 | target (specification) | measured | run |
 |---|---|---|
