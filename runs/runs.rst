@@ -36,6 +36,7 @@ run                        commit    stage reached  WNS (ps)   TNS     hold     
 ``top-route-10`` (m)       f92bc53   sign-off FAIL  -9.4       -113    +5.0      0         0      4,497 um2
 ``top-route-11`` (n)       b935505   sign-off FAIL  +3.2       0       +0.9      0         0      4,548 um2
 ``top-route-12`` (n)       d87ac97   sign-off FAIL  +5.1       0       +2.6      0         0      4,497 um2
+``top-route-13`` (o)       24f63f4   sign-off FAIL  +2.6       0       -4.3      0         0      4,546 um2
 =========================  ========  =============  =========  ======  ========  ========  =====  ===========
 
 The top's cell area leaves out the 18 macros. (b) hold as repaired by the
@@ -83,3 +84,6 @@ views had read the row inputs about 60 ps faster than flat timing.
 parasitics: ``top-route-11`` with the ECO at 30% of the slew limit on
 ``top-route-10``'s routed database (49 slew pins), ``top-route-12`` on
 ``top-route-10``'s ECO (3 slew pins and one clock pin 0.18 ps over).
+(o) the ECO with a 30% slew target for nets of three loads or fewer and a
+clock buffer for a far register, on ``top-route-10``'s routed database,
+and the threshold stage of ``top-route-12``; hold misses on one scan step.

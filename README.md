@@ -19,31 +19,31 @@ The routed top after its ECO and threshold stage (left, `top-route-10`, M7 to M9
 The design is **not signed off**. The tile passes its whole sign-off run
 (`SIGNOFF PASS` on commit `7a04997`, on the tile's current GDS, with the
 figures of `runs/tile-route-1.rst`). The top's whole run ends `SIGNOFF
-FAIL` on `top-route-12` (28 checks passed, slack among them; electrical
-and clocks failed by three slew pins at up to 0.3322 ns and one clock pin
-at 60.18 ps against 60). The top was rebuilt in `top-route-10` against
-the tile's new Liberty views, whose input checks are timed again with the
+FAIL` on `top-route-13` with one failed check: hold misses by 4.3 ps at
+FF on one scan step (4 endpoints, 8.9 ps in all); electrical, clocks and
+the other checks pass (29 in all). The top was rebuilt in `top-route-10`
+against the tile's new Liberty views, whose input checks are timed again with the
 derates and over the input slew: the old views read the row inputs about
 60 ps faster than the tile's own paths, and the top's earlier `SIGNOFF
 PASS` (`top-route-9`) rested on that. Flat timing across the hierarchy now
 meets setup into the tiles, and still fails on hold out of the tiles
-(-4.2 ps at FF) and on the port paths. No single `make signoff` from a
-clean checkout has produced these figures: the top of `top-route-10` was
-built by `make top-final` at commit `f92bc53` on the tile of
-`tile-route-1`, and `top-route-12` gave its ECO the threshold stage of
-commit `d87ac97`. The misses are listed below and in `signoff/pending`.
-The RTL is frozen at commit `c8b990b`; the later changes (a
-simulation-only assertion in the tile and a head flop on each tile chain
-at the top) are described in the specification under RTL freeze.
+(-4.2 ps at FF) and on the port paths (`top-route-10`). No single `make
+signoff` from a clean checkout has produced these figures: the top of
+`top-route-10` was built by `make top-final` at commit `f92bc53` on the
+tile of `tile-route-1`, and `top-route-13` gave its routed database the
+ECO and threshold stage of commit `24f63f4`, the flow as it stands. The
+misses are listed below and in `signoff/pending`. The RTL is frozen at
+commit `c8b990b`; the later changes (a simulation-only assertion in the
+tile and a head flop on each tile chain at the top) are described in the
+specification under RTL freeze.
 
 Tile figures come from the sign-off run of commit `a27b0bb` on the tile
 built at commit `8afb75c`, with the same figures as `runs/tile-route-1.rst`.
-Top figures come from the whole sign-off run of `runs/top-route-12.rst`
-and the project's own checks on the same databases; the chain description,
-the shift simulation, the shift-load drop and flat timing (script of
-commit `a6497a0`) are of `top-route-10`, whose cells and wires
-`top-route-12` keeps. Function figures come from the sign-off function
-checks of both levels. A clean clone of commit `57ca58c` passed `make ci`
+Top figures come from the whole sign-off run of `runs/top-route-13.rst`
+and the project's own checks on the same databases; the shift simulation,
+the shift-load drop and flat timing (script of commit `a6497a0`) are of
+`top-route-10`, which has the same flops and chains. Function figures
+come from the sign-off function checks of both levels. A clean clone of commit `57ca58c` passed `make ci`
 with an empty home folder in 19 minutes, beside two flow runs.
 
 | target (specification) | measured | run |
@@ -53,13 +53,13 @@ with an empty home folder in 19 minutes, beside two flow runs.
 | tile about 21,000 cells | 20,516 synthesized, 19,464 logic cells routed | `tile-route-1` |
 | top about 10,000 own cells | 20,306 synthesized cells with the 18 macros | `top-route-6` (open) |
 | 888.8 ps at SS, tile, every mode | setup +33.4 ps, hold +8.4 ps at FF | `tile-route-1` |
-| 888.8 ps at SS, top | setup +5.1 ps, hold +2.6 ps, worst of every mode, through the tile's new views; flat across the hierarchy setup +10.1 ps into the tiles, hold -4.2 ps at FF out of them (`top-route-10`) | `top-route-12` |
+| 888.8 ps at SS, top | setup +2.6 ps, hold -4.3 ps at FF on one scan step, worst of every mode, through the tile's new views; flat across the hierarchy setup +10.1 ps into the tiles, hold -4.2 ps at FF out of them (`top-route-10`) | `top-route-13` (open) |
 | tile utilization 54% | 53.7% placed, 58.2% routed with the tree and hold buffers | `tile-place-1`, `tile-route-1` |
 | gaps between tiles at most 10 um | 4.06 um | `top-check` on the placed top |
-| SLVT at most 28% of cells | tile 0.42%; top 1.53% (481 of 31,462 cells) | `checks/slvt_share.tcl` on `top-route-12` |
+| SLVT at most 28% of cells | tile 0.42%; top 1.81% (579 of 31,935 cells) | `checks/slvt_share.tcl` on `top-route-13` |
 | static IR, tile share 0.4% | 0.231% VDD, 0.221% VSS (workload); shift 0.035% (estimate) | `tile-route-1`, `checks/shift_ir.tcl` |
-| static IR, top share 2.0% | workload 1.73% VDD, 1.85% VSS (`top-route-12`); shift load 0.62% VDD, 1.74% VSS (`top-route-10`); estimates | sign-off `ir`, `checks/shift_ir.tcl` |
-| hold buffers under 8% of cell area | tile 3.81%; top 6.30% (3,876 hold cells, 283.1 of 4,497.2 um2) | `checks/hold_buffer_area.tcl` on `top-route-12` |
+| static IR, top share 2.0% | workload 1.73% VDD, 1.85% VSS (`top-route-13`); shift load 0.62% VDD, 1.74% VSS (`top-route-10`); estimates | sign-off `ir`, `checks/shift_ir.tcl` |
+| hold buffers under 8% of cell area | tile 3.81%; top 6.28% (3,893 hold cells, 285.5 of 4,545.5 um2) | `checks/hold_buffer_area.tcl` on `top-route-13` |
 | coverage 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 | mutants caught | tile 30 of 30; top 3 survivors, within the bars | sign-off mutants |
 | shift with the real stagger, every chain | routed tile 4 chains, 3,597 bits; routed top 39 chains, 35,446 bits (`top-route-10`) | `tests/shift/run.sh` |
@@ -84,8 +84,6 @@ What is closed:
   input.
 - Chain descriptions in `scan/` (`make chains`): no chain crosses a phase,
   so no lockup latch is placed.
-- Clock crossings listed for the top; `crossings`, `routing`, `drc` and
-  `lvs` pass on the routed top.
 - The tile's Liberty views (`make tile-views`): OpenSTA's model writer
   leaves out the derates and takes an ideal input slew, so each input's
   setup and hold are timed again and written as tables over the input
@@ -94,23 +92,22 @@ What is closed:
   -62.0 ps into tile 7, where the old views read +5.4 ps).
 - The top's hold-buffer share: 6.30% on `top-route-10`, against 8.27%
   before, with the ECO's hold margin at 2 ps.
-- Clock crossings, routing, DRC, LVS, the static drop (with the snapshot
-  macros' own M5 straps and a strap pair at each far row end), mutants and
-  coverage pass on the routed top.
+- Clock crossings (listed for the top), routing, DRC, LVS, slew and
+  clock slew, the static drop (with the snapshot macros' own M5 straps and
+  a strap pair at each far row end), mutants and coverage pass on the
+  routed top (`top-route-13`).
 
 What is open:
 
-- The top's whole sign-off run fails on `top-route-12` by two small
-  misses. Two spine nets from the head to the taps reach 0.3322 ns of slew
-  after the ECO's routing, with SLVT drivers, and the clock pin of
-  `u_tap3/tile_row_valid`, 38 um out on its leaf, reads 60.18 ps at TT
-  with an SLVT leaf buffer. Commit `24f63f4` has the ECO take nets of
-  three loads or fewer within 30% of the slew limit and give a register
-  clock pin over 65 ps at SS a buffer of its own; it is tried in
-  `top-route-13`. The setup miss of `top-route-10` (a port path that the
-  threshold stage had timed against the tree stage's reference register)
-  is closed by reading the `func` SDC in that stage (`top-route-11` and
-  `top-route-12`).
+- The top's whole sign-off run fails on `top-route-13` by one hold miss
+  of 4.3 ps at FF. The ECO gave the far register `u_tap3/tile_row_valid`
+  a clock buffer of its own, which cleared its clock slew (62.3 ps at TT
+  before), and the scan step into it from a register of the same tap, a
+  bare wire, now misses hold. The ECO's 30% slew target for nets of three
+  loads or fewer cleared the three slew pins of `top-route-12`. The setup
+  miss of `top-route-10` (a port path that the threshold stage had timed
+  against the tree stage's reference register) is closed by reading the
+  `func` SDC in that stage (`top-route-11` to `top-route-13`).
 - Flat timing across the hierarchy fails on `top-route-10`: hold from the
   tiles' `rdo_data` registers into the gather register by 4.2 ps at FF in
   `func` (0.28 ps in the test modes), since the views' output arcs are
