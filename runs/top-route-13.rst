@@ -63,7 +63,9 @@ Own checks::
   PASS hold_buffer_area pfp_top: 3893 hold cells, 285.5 of 4545.5 um2 (6.28%) against 8%, 3852 named hold, 2747 new since placement and needed by hold at FF, 2706 both, 6_final.odb
 
 The chain description of this top equals ``top-route-10``'s, since the
-ECO adds no flop.
+ECO adds no flop. The shift simulation of this routed top passes::
+
+  SHIFT PASS: 39 chains, 35446 bits checked at scan_out, 34091 flops checked after each of 10 shifts
 
 =====================  ================  ================
 figure                 ``top-route-12``  this run
@@ -84,5 +86,4 @@ Not done or still open
 - The hold miss above. Moving the far register to a nearer leaf of its
   domain, or repairing hold on the register's own paths once its clock
   buffer is in, would avoid it; neither is written yet.
-- Flat timing and the shift simulation were not recorded for this top;
-  the shift simulation was still running when these records were written.
+- Flat timing and the shift-load drop were not run on this top.

@@ -40,11 +40,12 @@ specification under RTL freeze.
 Tile figures come from the sign-off run of commit `a27b0bb` on the tile
 built at commit `8afb75c`, with the same figures as `runs/tile-route-1.rst`.
 Top figures come from the whole sign-off run of `runs/top-route-13.rst`
-and the project's own checks on the same databases; the shift simulation,
-the shift-load drop and flat timing (script of commit `a6497a0`) are of
-`top-route-10`, which has the same flops and chains. Function figures
-come from the sign-off function checks of both levels. A clean clone of commit `57ca58c` passed `make ci`
-with an empty home folder in 19 minutes, beside two flow runs.
+and the project's own checks on the same databases, its shift
+simulation among them; the shift-load drop and flat timing (script of
+commit `a6497a0`) are of `top-route-10`, which has the same flops and
+chains. Function figures
+come from the sign-off function checks of both levels. A clean clone of commit `27194cb` passed `make ci`
+with an empty home folder in 16 minutes.
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -62,7 +63,7 @@ with an empty home folder in 19 minutes, beside two flow runs.
 | hold buffers under 8% of cell area | tile 3.81%; top 6.28% (3,893 hold cells, 285.5 of 4,545.5 um2) | `checks/hold_buffer_area.tcl` on `top-route-13` |
 | coverage 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 | mutants caught | tile 30 of 30; top 3 survivors, within the bars | sign-off mutants |
-| shift with the real stagger, every chain | routed tile 4 chains, 3,597 bits; routed top 39 chains, 35,446 bits (`top-route-10`) | `tests/shift/run.sh` |
+| shift with the real stagger, every chain | routed tile 4 chains, 3,597 bits; routed top 39 chains, 35,446 bits (`top-route-13`) | `tests/shift/run.sh` |
 
 What is closed:
 
