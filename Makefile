@@ -211,9 +211,11 @@ $(PICTURES)/pfp_top_placed.png: $(TOP_RESULTS)/3_place.odb $(STAMPS)/tile_pictur
 # SIGN-OFF
 # The whole run of each level from the routed databases, the tile first,
 # since the top's levels check reads the tile's run under build/signoff.
-# The project's own checks follow. This runs outside CI.
+# The project's own checks follow once both runs have ended, because flat
+# timing reads their netlists and parasitics. This runs outside CI.
 .PHONY: signoff signoff-tile signoff-top
-signoff: signoff-tile signoff-top own-checks
+signoff: signoff-tile signoff-top
+	$(MAKE) --no-print-directory own-checks
 
 signoff-tile: tile-final
 	signoff run signoff/pfp_tile.toml

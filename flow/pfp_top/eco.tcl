@@ -5,12 +5,15 @@
 # routed database with its extracted parasitics, and routes only what it
 # changed.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_routed.odb 5_3_routed.sdc
 
-# The written SDC leaves out the sign-off helpers that the mode files
-# source, and the clock gate balance below reads arrivals through them.
-source /opt/signoff/sdc.tcl
-set_propagated_clock [all_clocks]
+# The SDC that the flow writes holds the port budgets' reference registers
+# as the tree stage chose them, and the routed top's arrivals differ. The
+# session starts without constraints and reads the flow's own file once
+# the parasitics are in, as the threshold stage does.
+set no_constraints $::env(RESULTS_DIR)/5_3_none.sdc
+close [open $no_constraints w]
+load_design 5_3_routed.odb 5_3_none.sdc
+file delete $no_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
@@ -36,6 +39,13 @@ proc report_state {when} {
 }
 
 extract 5_4_eco_before
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# As in the tree stage, scan enable's own paths are not timed at the
+# functional clock, since it changes only at the scan period.
+set_false_path -from [get_ports scan_en]
 report_state "Before the ECO"
 
 # STARTING POINT
@@ -409,6 +419,8 @@ dict for {name slack} $skew_registers {
 
 set clock_buffers 0
 
+set delayed_registers [dict keys $skew_registers]
+
 dict for {name slack} $skew_registers {
   set count [expr {min(3, int(ceil(-$slack / 15.0)))}]
   incr clock_buffers [delay_clock_pin [[$block findInst $name] findITerm CLK] $count]
@@ -439,6 +451,7 @@ foreach pin [all_registers -clock_pins] {
 
 foreach clock_pin $slow_clock_pins {
   delay_clock_pin $clock_pin 1
+  lappend delayed_registers [[$clock_pin getInst] getName]
 }
 
 puts "ECO: [llength $slow_clock_pins] register clock pins over 65 ps at SS take a buffer of their own"
@@ -455,6 +468,57 @@ repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buf
 # parasitics, so the margin is 2 ps (194 hold buffers against 572 at 10 ps
 # on the routed database of top-route-6).
 repair_timing -hold -hold_margin 2 -setup_margin 40 -verbose
+
+# DELAYED REGISTERS
+# The repair times a new clock buffer with an estimated wire, and sign-off
+# of top-route-13 read the scan step into u_tap3/tile_row_valid, a bare
+# wire behind such a buffer, 6 ps later than the repair had (-4.3 ps at FF).
+# A data pin of a register whose clock this stage delayed takes up to three
+# BUFx2 ahead of it while its hold is under 15 ps and its setup over 200 ps.
+set data_buffers 0
+
+proc pin_slack {pin side} {
+  set paths [find_timing_paths -to $pin -path_delay $side -group_path_count 1]
+  if {![llength $paths]} {
+    return 1e6
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+foreach name [lsort -unique $delayed_registers] {
+  set register [$block findInst $name]
+
+  foreach iterm [$register getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {D SI}} {
+      continue
+    }
+
+    set pin [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
+    set added 0
+
+    while {$added < 3 && [pin_slack $pin min] < 15.0 && [pin_slack $pin max] > 200.0} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eco_hold_$data_buffers]
+      set output [odb::dbNet_create $block eco_hold_net_$data_buffers]
+      set source [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $output
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $output
+      lassign [center $iterm] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr data_buffers
+      incr added
+    }
+
+    if {$added} {
+      puts [format "Delayed register %s: %d hold buffers ahead of %s, hold %.1f ps" $name $added \
+        [[$iterm getMTerm] getName] [pin_slack $pin min]]
+    }
+  }
+}
+
+puts "ECO: $data_buffers hold buffers on the data pins of [llength [lsort -unique $delayed_registers]] delayed registers"
 
 foreach inst [$block getInsts] {
   set name [$inst getName]

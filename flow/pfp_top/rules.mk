@@ -109,7 +109,7 @@ $(eval $(call stamp,top_place_report,$(STAMPS)/top_place.md5 flow/pfp_top/place_
 $(eval $(call stamp,top_cts,$(STAMPS)/top_place.md5 $(TOP_BACK_END) flow/common/pre_cts.tcl flow/pfp_top/pre_cts.tcl flow/pfp_top/post_cts.tcl constraints/pfp_top/scan_ports.sdc $(TILE_VIEWS)/pfp_tile_slow_latency.txt))
 $(eval $(call stamp,top_grt,$(STAMPS)/top_cts.md5,$(TOP_GRT_SETTINGS)))
 $(eval $(call stamp,top_route,$(STAMPS)/top_grt.md5))
-$(eval $(call stamp,top_eco,$(STAMPS)/top_route.md5 flow/pfp_top/eco.tcl))
+$(eval $(call stamp,top_eco,$(STAMPS)/top_route.md5 flow/pfp_top/eco.tcl constraints/pfp_top/flow.sdc constraints/pfp_top/func.sdc))
 $(eval $(call stamp,top_vt,$(STAMPS)/top_eco.md5 flow/pfp_top/vt_eco.tcl constraints/pfp_top/func.sdc))
 $(eval $(call stamp,top_final,$(STAMPS)/top_vt.md5 $(TILE_VIEWS)/pfp_tile.gds))
 
@@ -155,9 +155,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/top_route.md5
 $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top_eco.md5
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_3_routed.odb
-	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_3_routed.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco 'DONT_USE_CELLS=$(TOP_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/pfp_top/eco.tcl \
-	  RUN_LOG_NAME_STEM=5_4_eco
+	  TOP_FLOW_SDC=$(CURDIR)/constraints/pfp_top/flow.sdc RUN_LOG_NAME_STEM=5_4_eco
 	$(TOP_ORFS) FLOW_VARIANT=eco 'DONT_USE_CELLS=$(TOP_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/5_route.odb

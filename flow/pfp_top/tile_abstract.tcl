@@ -112,19 +112,64 @@ if {![dict size $checks]} {
   error "No input of the tile has a timed path to a register."
 }
 
+# OUTPUT ARCS
+# The model writer leaves the derates out of the output arcs too, and
+# sign-off derates no arc of a macro: hold from rdo_data[106] into the
+# gather register read 176.4 ps at FF through the view against 168.3 ps on
+# the tile's own derated path (flat timing of top-route-10). Each arc is
+# therefore scaled by the SDC's early derate in the fast view and by its
+# late derate in the slow view, which covers clock tree, register and wire
+# alike since cells and nets share one factor. A view holds one table for
+# both checks, so the slow view reads hold at SS 10% later than the tile
+# does, which flat timing judges instead.
+set derates {}
+
+foreach line $lines {
+  if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+-(cell|net)_delay\s+([0-9.]+)\s*$} $line -> side kind factor]} {
+    dict set derates $side $kind $factor
+  }
+}
+
+foreach side {early late} {
+  if {![dict exists $derates $side cell] || ![dict exists $derates $side net]
+      || [dict get $derates $side cell] != [dict get $derates $side net]} {
+    error "The tile SDC needs one $side derate for cells and nets alike, found {$derates}."
+  }
+}
+
+set arc_scale [dict get {slow {late cell} typical {} fast {early cell}} $corner]
+set arc_scale [expr {[llength $arc_scale] ? [dict get $derates {*}$arc_scale] : 1.0}]
+
 set source [open $views/pfp_tile_$corner.lib]
 set lines [split [read $source] "\n"]
 close $source
 set patched {}
 set pin ""
 set check ""
+set output 0
+set arc ""
 set replaced 0
+set scaled 0
 
 foreach line $lines {
   regexp {^\s*} $line indent
 
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
     set check ""
+    set output 0
+    set arc ""
+  } elseif {[regexp {^\s*direction : output;} $line]} {
+    set output 1
+  } elseif {$output && [regexp {^\s*cell_(rise|fall)\(} $line]} {
+    set arc delay
+  } elseif {$arc eq "delay" && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head numbers tail]} {
+    set values {}
+    foreach value [split $numbers ","] {
+      lappend values [format %.5f [expr {[string trim $value] * $arc_scale}]]
+    }
+    set line "$head[join $values ,]$tail"
+    set arc ""
+    incr scaled
   } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> check]} {
   } elseif {$check ne "" && [regexp {(rise|fall)_constraint\(scalar\)} $line -> edge]} {
     if {[dict exists $checks "$pin $check $edge"]} {
@@ -162,10 +207,14 @@ if {!$replaced} {
   error "No setup or hold check of the written view was replaced."
 }
 
+if {!$scaled} {
+  error "No output arc of the written view was found to scale."
+}
+
 set target [open $views/pfp_tile_$corner.lib w]
 puts -nonewline $target [join $patched "\n"]
 close $target
-puts "View: $replaced input checks timed over slews of [join $slews {, }] ps"
+puts "View: $replaced input checks timed over slews of [join $slews {, }] ps, $scaled output delay tables scaled by $arc_scale"
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/pfp_tile.lef
