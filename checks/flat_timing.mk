@@ -21,7 +21,8 @@ FLAT_LOGS := $(FLAT_OUT)/signoff
 FLAT_INPUTS = FLAT_TOP_NETLIST=$(FLAT_SIGNOFF)/pfp_top/layout/final.v \
   FLAT_TILE_NETLIST=$(FLAT_SIGNOFF)/pfp_tile/layout/final.v \
   FLAT_TOP_SPEF=$(FLAT_SIGNOFF)/pfp_top/parasitics/$(1).spef \
-  FLAT_TILE_SPEF=$(FLAT_SIGNOFF)/pfp_tile/parasitics/$(1).spef
+  FLAT_TILE_SPEF=$(FLAT_SIGNOFF)/pfp_tile/parasitics/$(1).spef \
+  FLAT_TOP_EFFECTIVE_SDC=$(FLAT_SIGNOFF)/pfp_top/timing/$(2)/$(1)/effective.sdc
 else
 FLAT_LOGS := $(FLAT_OUT)/$(FLAT_TRIAL)
 FLAT_INPUTS = FLAT_TRIAL=placed \
@@ -52,7 +53,7 @@ flat-sessions: $(FLAT_SESSIONS:%=$(FLAT_LOGS)/%.log)
 $(FLAT_LOGS)/%.log: $(if $(FLAT_TRIAL),flat-placed) FORCE
 	mkdir -p $(FLAT_LOGS)
 	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
-	  $(call FLAT_INPUTS,$(word 2,$(subst _, ,$*))) \
+	  $(call FLAT_INPUTS,$(word 2,$(subst _, ,$*)),$(word 1,$(subst _, ,$*))) \
 	  $(FLAT_RUN) checks/flat_timing.tcl > $@.part 2>&1; echo "exit $$?" >> $@.part
 	mv $@.part $@
 

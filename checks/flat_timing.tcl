@@ -138,9 +138,70 @@ if {$mode eq "shift"} {
 # The final netlists have their clock trees, so the SDC's port budgets count
 # from the mean clock arrival and every clock is propagated. A placed netlist
 # has no tree, so its trial keeps the clocks ideal.
-if {!$trial} { set clock_tree_built 1 }
+# The port budgets count from the register nearest the mean clock arrival.
+# Sign-off of the top takes that mean over the top's own registers, since
+# the tiles and SRAMs are macros there, while this session would also count
+# the tiles' 27,000 registers and pick another reference (corr_ready then
+# read -39.3 ps of setup against sign-off's +2.6 ps on top-route-10). The
+# tiles' and SRAMs' clock inputs are therefore disabled while the SDC is
+# read, and the chosen registers must be the ones in sign-off's own SDC.
+if {!$trial} {
+  set macro_clock_pins {}
+  foreach tile $tiles {
+    foreach pin [get_pins -quiet -of_objects [get_nets $tile/clk] -filter "direction == input"] {
+      if {![get_property $pin is_hierarchical] && [string match $tile/* [get_full_name $pin]]} {
+        lappend macro_clock_pins $pin
+      }
+    }
+  }
+  set tile_roots [llength $macro_clock_pins]
+  set srams [get_cells -hierarchical -filter "ref_name == fakeram_256x128 || ref_name == fakeregfile_64x64" *]
+  set sram_clocks [get_pins -of_objects $srams -filter "lib_pin_name == clk || lib_pin_name == rclk || lib_pin_name == wclk"]
+  lappend macro_clock_pins {*}$sram_clocks
+
+  # Eight banks of one clock and two snapshot macros of two
+  if {$tile_roots < [llength $tiles] || [llength $srams] != 10 || [llength $sram_clocks] != 12} {
+    error "$label: found $tile_roots tile clock roots, [llength $srams] SRAMs and [llength $sram_clocks] SRAM clock pins"
+  }
+  set_disable_timing $macro_clock_pins
+  set clock_tree_built 1
+}
+
 read_sdc $project/constraints/pfp_top/$mode.sdc
-if {!$trial} { set_propagated_clock [all_clocks] }
+
+if {!$trial} {
+  unset_disable_timing $macro_clock_pins
+  set_propagated_clock [all_clocks]
+
+  set effective [input_file FLAT_TOP_EFFECTIVE_SDC]
+  set channel [open $effective]
+  set signed {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {\-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{(\S+)\}\]} $line -> clock pin]} {
+      dict set signed $clock $pin 1
+    }
+  }
+  close $channel
+
+  set chosen {}
+  foreach key [array names ::clock_arrival::chosen] {
+    lassign [split $key ,] clock pin
+    dict set chosen $clock $pin 1
+  }
+
+  if {![dict size $signed]} {
+    lappend failures "no reference register found in $effective"
+  }
+  foreach clock [lsort [dict keys $signed]] {
+    set theirs [lsort [dict keys [dict get $signed $clock]]]
+    set ours [expr {[dict exists $chosen $clock] ? [lsort [dict keys [dict get $chosen $clock]]] : {}}]
+    if {$theirs ne $ours} {
+      lappend failures "port budgets of $clock count from {$ours}, sign-off's from {$theirs}"
+    } else {
+      puts "$label: port budgets of $clock count from $ours, as in sign-off"
+    }
+  }
+}
 
 if {$trial} {
   puts "$label: TRIAL on placed netlists with ideal clocks and [expr {$parasitics ? "placement-estimated parasitics" : "no parasitics"}]"

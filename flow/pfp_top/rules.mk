@@ -58,7 +58,9 @@ $(TILE_VIEWS)/pfp_tile_%.lib: $(TILE_VIEW_INPUT) $(STAMPS)/tile_views.md5
 	ABSTRACT_CORNER=$* $(TILE_VIEW_RUN) -log $(TILE_VIEWS)/abstract_$*.log flow/pfp_top/tile_abstract.tcl
 
 $(TILE_VIEWS)/pfp_tile.lef: $(TILE_VIEWS)/pfp_tile_slow.lib
-$(TILE_VIEWS)/pfp_tile_%_latency.txt: $(TILE_VIEWS)/pfp_tile_%.lib
+# Written with each view. A pattern rule without a recipe would cancel the
+# rule instead, and a clean build then stops here.
+$(foreach corner,slow typical fast,$(TILE_VIEWS)/pfp_tile_$(corner)_latency.txt): $(TILE_VIEWS)/pfp_tile_%_latency.txt: $(TILE_VIEWS)/pfp_tile_%.lib ;
 
 $(TILE_VIEWS)/pfp_tile.v: $(TILE_RESULTS)/6_final.gds
 	mkdir -p $(TILE_VIEWS)
