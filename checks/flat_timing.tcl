@@ -192,13 +192,40 @@ if {!$trial} {
   if {![dict size $signed]} {
     lappend failures "no reference register found in $effective"
   }
+  # The tiles' clock pins load the top's tree with their own wires here and
+  # with the view's pin capacitance at sign-off, so two registers a fraction
+  # of a picosecond apart can trade places as the nearest to the mean. A
+  # register other than sign-off's is accepted within 1 ps of it.
+  proc rise_arrival {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} { error "$::label: no pin $name" }
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict size $found] != 1 || [dict size [lindex $found 1]] != 1} {
+      error "$::label: $name has arrivals {$found}, not one clock at one corner"
+    }
+    return [expr {[lindex $found 1 1] * 1e12}]
+  }
+
+  sta::worst_slack_cmd max
+
   foreach clock [lsort [dict keys $signed]] {
     set theirs [lsort [dict keys [dict get $signed $clock]]]
     set ours [expr {[dict exists $chosen $clock] ? [lsort [dict keys [dict get $chosen $clock]]] : {}}]
-    if {$theirs ne $ours} {
+    if {$theirs eq $ours} {
+      puts "$label: port budgets of $clock count from [join $ours], as in sign-off"
+      continue
+    }
+    if {[llength $theirs] != 1 || [llength $ours] != 1} {
       lappend failures "port budgets of $clock count from {$ours}, sign-off's from {$theirs}"
+      continue
+    }
+
+    set gap [expr {[rise_arrival [lindex $ours 0]] - [rise_arrival [lindex $theirs 0]]}]
+    set text [format "port budgets of %s count from %s, %.2f ps from sign-off's %s" $clock [lindex $ours 0] $gap [lindex $theirs 0]]
+    if {abs($gap) > 1.0} {
+      lappend failures $text
     } else {
-      puts "$label: port budgets of $clock count from $ours, as in sign-off"
+      puts "$label: $text"
     }
   }
 }
