@@ -37,6 +37,13 @@ The tile as a hard macro
   top's own limit. OpenSTA's model writer leaves out the derates and takes an
   ideal input slew, and its view passed row inputs of tile 7 at +5.4 ps that
   flat timing read at -62.0 ps. With the tables, the same top reads -67.2 ps.
+- The output arcs (clock to ``rdo_data`` and ``scan_out``) are scaled by the
+  early derate in the FF view and by the late derate in the SS view, since
+  the model writer leaves the derates out there too and the top derates no
+  arc of a macro. Without it, hold from ``rdo_data[106]`` into the gather
+  register read 176.4 ps at FF against 168.3 ps on the tile's own path. A
+  view holds one table for both checks, so hold at SS out of the tile reads
+  about 10% late through the SS view. Flat timing judges that case.
 - The top is timed against the tile's views, and our own flat timing script
   checks the paths across the tile boundary. The tile is closed with some
   hold margin to cover the difference between the two.

@@ -46,6 +46,29 @@ set_propagated_clock [all_clocks]
 # As in the tree stage, scan enable's own paths are not timed at the
 # functional clock, since it changes only at the scan period.
 set_false_path -from [get_ports scan_en]
+
+# TEST CLOCKS
+# The tree stage's test clocks and shift budgets, repeated here since the
+# stage's written SDC is no longer read. Without them the repair left input
+# hold in shift at -13.7 ps (cmd_data[1]) and output hold at -4.8 ps
+# (snap_z) at sign-off of top-route-14.
+unset_case_analysis [get_ports test_mode]
+create_clock -name clk_scan0 -period 10000 -waveform {0 5000} [get_ports clk_scan0]
+create_clock -name clk_scan1 -period 10000 -waveform {2500 7500} [get_ports clk_scan1]
+create_clock -name clk_scan2 -period 10000 -waveform {5000 10000} [get_ports clk_scan2]
+create_clock -name clk_scan3 -period 10000 -waveform {7500 12500} [get_ports clk_scan3]
+set_propagated_clock [get_clocks clk_scan*]
+set_clock_uncertainty -setup 300 [get_clocks clk_scan*]
+set_clock_uncertainty -hold 8 [get_clocks clk_scan*]
+set_clock_groups -physically_exclusive -group {clk_core clk_rd clk_reg} -group {clk_scan0 clk_scan1 clk_scan2 clk_scan3}
+
+foreach port {rst_core_n rst_rd_n rst_reg_n} {
+  unset_path_exceptions -from [get_ports $port]
+}
+
+unset_path_exceptions -from [get_ports scan_in*]
+unset_path_exceptions -to [get_ports scan_out*]
+source $::env(TOP_CONSTRAINTS)/scan_ports.sdc
 report_state "Before the ECO"
 
 # STARTING POINT
@@ -157,7 +180,10 @@ foreach bit $::env(SCAN_CHAIN_BITS) {
 # limit is taken. A net of three loads or fewer is taken within 30%: two
 # spine nets to the taps went from under 256 ps to 0.33 ns in top-route-10.
 # Nets with more loads stay at 20%, since one buffer then takes them all
-# (at 30%, a 52-load scan enable net went to 0.469 ns in top-route-11).
+# (at 30%, a 52-load scan enable net went to 0.469 ns in top-route-11). A
+# BUFx4 left such a net at 0.453 ns in top-route-14 (52 SE pins over
+# 111 um, the buffer in the middle), so a net of more than three loads
+# gets a BUFx12f.
 set report $::env(RESULTS_DIR)/5_4_eco_slew.rpt
 set few_loads_slew 224
 set_max_transition $few_loads_slew [current_design]
@@ -192,6 +218,7 @@ close $source
 set slew_buffers 0
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set strong_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
 proc center {iterm} {
   set box [$iterm getBBox]
@@ -237,7 +264,8 @@ dict for {name net} $slew_nets {
     }
   }
 
-  set buffer [odb::dbInst_create $block $buffer_master eco_slew_$slew_buffers]
+  set master [expr {[llength $loads] > 3 ? $strong_master : $buffer_master}]
+  set buffer [odb::dbInst_create $block $master eco_slew_$slew_buffers]
   set output [odb::dbNet_create $block eco_slew_net_$slew_buffers]
 
   foreach iterm $loads {
