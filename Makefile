@@ -212,10 +212,13 @@ $(PICTURES)/pfp_top_placed.png: $(TOP_RESULTS)/3_place.odb $(STAMPS)/tile_pictur
 # The whole run of each level from the routed databases, the tile first,
 # since the top's levels check reads the tile's run under build/signoff.
 # The project's own checks follow once both runs have ended, because flat
-# timing reads their netlists and parasitics. This runs outside CI.
+# timing reads their netlists and parasitics, and they run after a failed
+# verdict too, so that one pass shows every miss. This runs outside CI.
 .PHONY: signoff signoff-tile signoff-top
-signoff: signoff-tile signoff-top
-	$(MAKE) --no-print-directory own-checks
+signoff:
+	$(MAKE) --no-print-directory signoff-tile signoff-top; runs=$$?; \
+	$(MAKE) --no-print-directory own-checks; checks=$$?; \
+	test $$runs = 0 && test $$checks = 0
 
 signoff-tile: tile-final
 	signoff run signoff/pfp_tile.toml

@@ -215,7 +215,7 @@ foreach line [split [read $source] "\n"] {
 }
 
 close $source
-set slew_buffers 0
+set ::slew_buffers 0
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set strong_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -227,6 +227,36 @@ proc center {iterm} {
 
 # The buffers are made in the database directly, since insert_buffer
 # crashes on a load inside a module.
+proc buffer_loads {net loads master x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master eco_slew_$::slew_buffers]
+  set output [odb::dbNet_create $block eco_slew_net_$::slew_buffers]
+
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+
+  # The written netlist names a port's net after the port, so a port that
+  # moved to the buffer's output takes its name along. Left on the driver's
+  # net, the name joined the buffer's input to its output (scan_out[10]).
+  foreach port [$output getBTerms] {
+    if {[$net getName] eq [$port getName]} {
+      $net rename eco_slew_source_$::slew_buffers
+    }
+    $output rename [$port getName]
+  }
+
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr ::slew_buffers
+}
+
+set split_nets 0
+
 dict for {name net} $slew_nets {
   set driver ""
   set loads {}
@@ -264,34 +294,55 @@ dict for {name net} $slew_nets {
     }
   }
 
-  set master [expr {[llength $loads] > 3 ? $strong_master : $buffer_master}]
-  set buffer [odb::dbInst_create $block $master eco_slew_$slew_buffers]
-  set output [odb::dbNet_create $block eco_slew_net_$slew_buffers]
-
+  # A net of many loads spread along a column is split into groups of at
+  # most 40 um, each with a buffer at its middle: in top-route-15 one
+  # BUFx12f left 52 SE pins over 111 um at 0.3915 ns, the wire's slew.
+  set xs {}
+  set ys {}
   foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
+    lassign [center $iterm] x y
+    lappend xs $x
+    lappend ys $y
   }
 
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
+  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set span [expr {max($x_span, $y_span)}]
+  set groups [expr {[llength $loads] > 3 ? int(ceil(double($span) / (40 * $dbu))) : 1}]
 
-  # The written netlist names a port's net after the port, so a port that
-  # moved to the buffer's output takes its name along. Left on the driver's
-  # net, the name joined the buffer's input to its output (scan_out[10]).
-  foreach port [$output getBTerms] {
-    if {[$net getName] eq [$port getName]} {
-      $net rename eco_slew_source_$slew_buffers
+  if {$groups <= 1} {
+    set master [expr {[llength $loads] > 3 ? $strong_master : $buffer_master}]
+    buffer_loads $net $loads $master [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]
+    continue
+  }
+
+  set axis [expr {$y_span >= $x_span ? 1 : 0}]
+  set ordered {}
+  foreach iterm $loads {
+    lappend ordered [list [lindex [center $iterm] $axis] $iterm]
+  }
+  set ordered [lsort -integer -index 0 $ordered]
+  set size [expr {int(ceil(double([llength $ordered]) / $groups))}]
+
+  for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+    set group {}
+    set sum_x 0
+    set sum_y 0
+    foreach entry [lrange $ordered $first [expr {$first + $size - 1}]] {
+      set iterm [lindex $entry 1]
+      lappend group $iterm
+      lassign [center $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
     }
-    $output rename [$port getName]
+    set master [expr {[llength $group] > 3 ? $strong_master : $buffer_master}]
+    buffer_loads $net $group $master [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
   }
 
-  $buffer setLocation [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]
-  $buffer setPlacementStatus PLACED
-  incr slew_buffers
+  incr split_nets
 }
 
-puts "ECO: [dict size $slew_nets] nets over the slew limit, $slew_buffers buffers halfway"
+puts "ECO: [dict size $slew_nets] nets over the slew limit, $::slew_buffers buffers, $split_nets nets split into groups"
 
 # CLOCK GATE BALANCE
 # The tree stage balances the clock gates on its placement estimate, which
