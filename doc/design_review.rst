@@ -144,7 +144,7 @@ recorded in ``runs/``.
        shared write bus.
      - Top clock tree and hold repair, with the hold-buffer area script at
        each level.
-     - passed on ``top-route-10``: 3,876 hold cells, 6.30% of the top's cell area. Before that, 9,675 hold cells took 14.52% on ``top-route-4``, where the banks' clock pins hung up to 217 um from their own buffers and gated groups near the tree's root ran 50 to 100 ps early; the tree stage of commit ``49e75f4`` puts a buffer beside each SRAM clock pin and delays early clock gates, the ECO balances the gates again from its extraction (8.27%, ``top-route-6``), and the ECO's hold margin is 2 ps
+     - passed on ``top-route-15`` (``make signoff``): 4,441 hold cells, 7.08% of the top's cell area; 3,876 cells and 6.30% on ``top-route-10``. Before that, 9,675 hold cells took 14.52% on ``top-route-4``, where the banks' clock pins hung up to 217 um from their own buffers and gated groups near the tree's root ran 50 to 100 ps early; the tree stage of commit ``49e75f4`` puts a buffer beside each SRAM clock pin and delays early clock gates, the ECO balances the gates again from its extraction (8.27%, ``top-route-6``), and the ECO's hold margin is 2 ps
    * - R11
      - A SystemVerilog package (``rtl/pfp_pkg.sv``) breaks the requirement that
        the RTL is Verilog that a plain Verilog reader accepts.
@@ -165,7 +165,7 @@ recorded in ``runs/``.
        and the twirl XOR leaves the path.
      - Tile synthesis and placement at SS with scan, clock gates, OCV and
        uncertainty, the worst paths read and recorded.
-     - passed at sign-off of the routed tile (``tile-route-1``): setup +33.4 ps at SS, 91 SLVT cells of 21,479 (0.4%). Across the hierarchy, flat timing of ``top-route-10`` meets setup into the tiles by 10.1 ps at SS; the top's sign-off reads the same row inputs through the tile's views, whose input checks are now timed with the derates and over the input slew (the earlier views passed ``top-route-9`` at +5.4 ps where flat timing read -62.0 ps)
+     - passed at sign-off of the routed tile (``tile-route-1``): setup +33.4 ps at SS, 91 SLVT cells of 21,479 (0.4%). Across the hierarchy, flat timing of ``top-route-15`` meets setup into the tiles by 9.5 ps at SS; the top's sign-off reads the same row inputs through the tile's views, whose input checks are now timed with the derates and over the input slew (the earlier views passed ``top-route-9`` at +5.4 ps where flat timing read -62.0 ps)
    * - R13
      - The platform's models of both macros OR written data into the old
        word, so a tableau reload or a second snapshot reads wrong data. The

@@ -37,6 +37,8 @@ run                        commit    stage reached  WNS (ps)   TNS     hold     
 ``top-route-11`` (n)       b935505   sign-off FAIL  +3.2       0       +0.9      0         0      4,548 um2
 ``top-route-12`` (n)       d87ac97   sign-off FAIL  +5.1       0       +2.6      0         0      4,497 um2
 ``top-route-13`` (o)       24f63f4   sign-off FAIL  +2.6       0       -4.3      0         0      4,546 um2
+``top-route-14`` (p)       84170cd   sign-off FAIL  +5.2       0       -13.7     0         0      4,587 um2
+``top-route-15`` (q)       78a0841   sign-off FAIL  -2.9       -5      -4.0      0         0      4,594 um2
 =========================  ========  =============  =========  ======  ========  ========  =====  ===========
 
 The top's cell area leaves out the 18 macros. (b) hold as repaired by the
@@ -87,3 +89,11 @@ parasitics: ``top-route-11`` with the ECO at 30% of the slew limit on
 (o) the ECO with a 30% slew target for nets of three loads or fewer and a
 clock buffer for a far register, on ``top-route-10``'s routed database,
 and the threshold stage of ``top-route-12``; hold misses on one scan step.
+(p) ``make signoff`` from a fresh build folder: the tile's views with
+derated output arcs, the top rebuilt from synthesis, and an ECO that reads
+the flow SDC; the ECO left out the tree stage's test clocks (hold misses
+on test-mode port paths) and gave a 52-load scan enable net a BUFx4 (48
+slew pins).
+(q) the ECO with the tree stage's test clocks and a BUFx12f for nets of
+more than three loads, on ``top-route-14``'s routed database, by ``make
+signoff``; the scan enable net's slew is the wire's (40 pins).

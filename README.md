@@ -12,39 +12,35 @@ snapshot SRAMs.
 
 <img src="runs/pictures/pfp_top_routed_small.png" alt="routed pfp_top" height="300"> <img src="runs/pictures/pfp_tile_routed_small.png" alt="routed pfp_tile" height="300">
 
-The routed top after its ECO and threshold stage (left, `top-route-10`, M7 to M9 hidden) and the routed tile (right).
+The routed top after its ECO and threshold stage (left, `top-route-15`, M7 to M9 hidden) and the routed tile (right).
 
 ## Status
 
 The design is **not signed off**. The tile passes its whole sign-off run
-(`SIGNOFF PASS` on commit `7a04997`, on the tile's current GDS, with the
-figures of `runs/tile-route-1.rst`). The top's whole run ends `SIGNOFF
-FAIL` on `top-route-13` with one failed check: hold misses by 4.3 ps at
-FF on one scan step (4 endpoints, 8.9 ps in all); electrical, clocks and
-the other checks pass (29 in all). The top was rebuilt in `top-route-10`
-against the tile's new Liberty views, whose input checks are timed again with the
-derates and over the input slew: the old views read the row inputs about
-60 ps faster than the tile's own paths, and the top's earlier `SIGNOFF
-PASS` (`top-route-9`) rested on that. Flat timing across the hierarchy now
-meets setup into the tiles, and still fails on hold out of the tiles
-(-4.2 ps at FF) and on the port paths (`top-route-10`). No single `make
-signoff` from a clean checkout has produced these figures: the top of
-`top-route-10` was built by `make top-final` at commit `f92bc53` on the
-tile of `tile-route-1`, and `top-route-13` gave its routed database the
-ECO and threshold stage of commit `24f63f4`, the flow as it stands. The
-misses are listed below and in `signoff/pending`. The RTL is frozen at
-commit `c8b990b`; the later changes (a simulation-only assertion in the
-tile and a head flop on each tile chain at the top) are described in the
-specification under RTL freeze.
+(`SIGNOFF PASS`, again in the `make signoff` runs of `top-route-14` and
+`top-route-15` on the tile of `runs/tile-route-1.rst`). The top's whole
+run fails on every routed top so far. The best is `top-route-13`, which
+fails one check: hold misses by 4.3 ps at FF on one scan step (29 checks
+pass). `make signoff` from a fresh build folder at commit `78a0841`
+(`top-route-15`: the tile's stages current by their stamps, its views
+written again with the derates on their output arcs, the top rebuilt from
+synthesis) ends `SIGNOFF FAIL` with 29 checks passed and two failed:
+electrical (40 scan enable pins at up to 0.3915 ns against 0.32, one net
+of 52 loads over 111 um) and slack (setup -2.9 ps at SS on four
+`corr_ready` paths, output hold -4.0 ps at FF on `snap_z` in the test
+modes). The ECO at the last commit splits such a net into groups with a
+buffer each; it has not been routed or signed off. The misses are listed
+below and in `signoff/pending`. The RTL is frozen at commit `c8b990b`;
+the later changes (a simulation-only assertion in the tile and a head
+flop on each tile chain at the top) are described in the specification
+under RTL freeze.
 
 Tile figures come from the sign-off run of commit `a27b0bb` on the tile
 built at commit `8afb75c`, with the same figures as `runs/tile-route-1.rst`.
-Top figures come from the whole sign-off run of `runs/top-route-13.rst`
-and the project's own checks on the same databases, its shift
-simulation among them; the shift-load drop and flat timing (script of
-commit `a6497a0`) are of `top-route-10`, which has the same flops and
-chains. Function figures
-come from the sign-off function checks of both levels. A clean clone of commit `27194cb` passed `make ci`
+Top figures come from the whole sign-off run of `runs/top-route-15.rst`
+(`make signoff` at commit `78a0841`) and the project's own checks on the
+same build, except where a row names `top-route-13`. Function figures
+come from the sign-off function checks of both levels. A clean clone of commit `84170cd` passed `make ci`
 with an empty home folder in 16 minutes.
 
 | target (specification) | measured | run |
@@ -54,13 +50,13 @@ with an empty home folder in 16 minutes.
 | tile about 21,000 cells | 20,516 synthesized, 19,464 logic cells routed | `tile-route-1` |
 | top about 10,000 own cells | 20,306 synthesized cells with the 18 macros | `top-route-6` (open) |
 | 888.8 ps at SS, tile, every mode | setup +33.4 ps, hold +8.4 ps at FF | `tile-route-1` |
-| 888.8 ps at SS, top | setup +2.6 ps, hold -4.3 ps at FF on one scan step, worst of every mode, through the tile's new views; flat across the hierarchy setup +10.1 ps into the tiles, hold -4.2 ps at FF out of them (`top-route-10`) | `top-route-13` (open) |
+| 888.8 ps at SS, top | setup -2.9 ps at SS on four `corr_ready` paths, hold +5.1 ps at FF in `func` and -4.0 ps at FF on `snap_z` outputs in the test modes, through the tile's views; flat across the hierarchy every crossing passes (setup +9.5 ps into tile 7 at SS, hold +4.7 ps at FF out of tile 3), and the flat session fails only on the same port paths; best database `top-route-13`: setup +2.6 ps, hold -4.3 ps on one scan step | `top-route-15` (open) |
 | tile utilization 54% | 53.7% placed, 58.2% routed with the tree and hold buffers | `tile-place-1`, `tile-route-1` |
 | gaps between tiles at most 10 um | 4.06 um | `top-check` on the placed top |
-| SLVT at most 28% of cells | tile 0.42%; top 1.81% (579 of 31,935 cells) | `checks/slvt_share.tcl` on `top-route-13` |
+| SLVT at most 28% of cells | tile 0.42%; top 2.39% (777 of 32,536 cells) | `checks/slvt_share.tcl` on `top-route-15` |
 | static IR, tile share 0.4% | 0.231% VDD, 0.221% VSS (workload); shift 0.035% (estimate) | `tile-route-1`, `checks/shift_ir.tcl` |
-| static IR, top share 2.0% | workload 1.73% VDD, 1.85% VSS (`top-route-13`); shift load 0.62% VDD, 1.74% VSS (`top-route-10`); estimates | sign-off `ir`, `checks/shift_ir.tcl` |
-| hold buffers under 8% of cell area | tile 3.81%; top 6.28% (3,893 hold cells, 285.5 of 4,545.5 um2) | `checks/hold_buffer_area.tcl` on `top-route-13` |
+| static IR, top share 2.0% | workload 1.73% VDD, 1.85% VSS; shift load 0.62% VDD, 1.74% VSS; estimates | sign-off `ir`, `checks/shift_ir.tcl` on `top-route-15` |
+| hold buffers under 8% of cell area | tile 3.81%; top 7.08% (4,441 hold cells, 325.2 of 4,594.0 um2) | `checks/hold_buffer_area.tcl` on `top-route-15` |
 | coverage 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 | mutants caught | tile 30 of 30; top 3 survivors, within the bars | sign-off mutants |
 | shift with the real stagger, every chain | routed tile 4 chains, 3,597 bits; routed top 39 chains, 35,446 bits (`top-route-13`) | `tests/shift/run.sh` |
@@ -91,33 +87,34 @@ What is closed:
   slew, with the top's 320 ps limit on every input (`top-route-10`). On
   the same top the new views read what flat timing reads (-67.2 ps against
   -62.0 ps into tile 7, where the old views read +5.4 ps).
-- The top's hold-buffer share: 6.30% on `top-route-10`, against 8.27%
-  before, with the ECO's hold margin at 2 ps.
-- Clock crossings (listed for the top), routing, DRC, LVS, slew and
-  clock slew, the static drop (with the snapshot macros' own M5 straps and
-  a strap pair at each far row end), mutants and coverage pass on the
-  routed top (`top-route-13`).
+- The top's hold-buffer share: 7.08% on `top-route-15` (6.28% on
+  `top-route-13`), with the ECO's hold margin at 2 ps.
+- Flat timing across the hierarchy: every path across the tile boundary
+  passes in every mode and corner on `top-route-15`. The tiles' views now
+  carry the derates on their output arcs too, and the flat session's port
+  budgets count from the top's own registers, as at sign-off (each
+  reference register within 0.25 ps of sign-off's), so the flat session
+  fails only where sign-off does.
+- Clock crossings (listed for the top), routing, DRC, LVS, clock slew, the
+  static drop (with the snapshot macros' own M5 straps and a strap pair at
+  each far row end), mutants and coverage pass on the routed top
+  (`top-route-15`).
 
 What is open:
 
-- The top's whole sign-off run fails on `top-route-13` by one hold miss
-  of 4.3 ps at FF. The ECO gave the far register `u_tap3/tile_row_valid`
-  a clock buffer of its own, which cleared its clock slew (62.3 ps at TT
-  before), and the scan step into it from a register of the same tap, a
-  bare wire, now misses hold. The ECO's 30% slew target for nets of three
-  loads or fewer cleared the three slew pins of `top-route-12`. The setup
-  miss of `top-route-10` (a port path that the threshold stage had timed
-  against the tree stage's reference register) is closed by reading the
-  `func` SDC in that stage (`top-route-11` to `top-route-13`).
-- Flat timing across the hierarchy fails on `top-route-10`: hold from the
-  tiles' `rdo_data` registers into the gather register by 4.2 ps at FF in
-  `func` (0.28 ps in the test modes), since the views' output arcs are
-  those of the model writer, without the derates (8 ps on the worst
-  path), and the port paths
-  (setup -39.3 ps from `corr_ready` at SS, input hold -47.6 ps at SS and
-  -34.7 ps at FF in the test modes), since the flat session's mean clock
-  arrival takes in the tiles' registers and picks another reference
-  register than sign-off.
+- The top's whole sign-off run. On `top-route-15` (`make signoff`) it
+  fails electrical, because one scan enable net of taps 2 and 3 (52 loads
+  in one column over 111 um) reaches 0.3915 ns behind the ECO's single
+  halfway buffer, and slack, by 2.9 ps of setup on `corr_ready` paths and
+  4.0 ps of output hold on `snap_z` in the test modes. The ECO at the last
+  commit splits such a net into groups of at most 40 um with a buffer
+  each; it has not been routed or signed off. The best database,
+  `top-route-13`, fails hold by 4.3 ps on one scan step behind the ECO's
+  clock buffer for a far register; the ECO now adds hold buffers on such a
+  register's data pins.
+- The ECO repeats the tree stage's test clocks, since the SDC that the
+  flow writes after the tree holds stale port budget references; the two
+  copies are to become one file at the next rebuild from the tree stage.
 - The top's own cell count is twice the specification's estimate.
 - Three mutant survivors at the top (`runs/function-2.rst`). A fresh
   reading found no check at the ports that the specification supports
