@@ -69,9 +69,12 @@ chains: $(TILE_RESULTS)/3_place.odb $(TOP_FINAL_RESULTS)/6_final.gds
 SHIFT_ROUTED = SHIFT_TILE_DATABASE=$(TILE_RESULTS)/6_final.odb SHIFT_TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
   SHIFT_TOP_DATABASE=$(TOP_FINAL_RESULTS)/6_final.odb SHIFT_TOP_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef
 
+# The simulation reads the chain descriptions, which are written again
+# first: a top rebuilt from synthesis orders its chains anew, and the
+# description of the previous build failed 28,320 bits (top-route-15).
 .PHONY: shift-tile shift-top
-shift-tile: tile-final
+shift-tile: tile-final chains
 	$(SHIFT_ROUTED) tests/shift/run.sh tile
 
-shift-top: tile-final top-final
+shift-top: tile-final top-final chains
 	$(SHIFT_ROUTED) tests/shift/run.sh top

@@ -98,6 +98,17 @@ The chain description was written again from this top (``scan/``); the
 rebuild reordered the top's chains, and the counts are unchanged (39
 chains, 34,091 scan cells; the tile's four chains are as before).
 
+The shift simulation of the tile passes. The top's first shift simulation
+failed, because it read the committed chain description, which was still
+that of ``top-route-13``::
+
+  SHIFT FAIL: flop 1 of chain scan_in[32] holds 0 after shift 883, expected 1
+  SHIFT FAIL: 28320 errors, 35446 bits checked at scan_out, 340910 of 340910 flop states checked
+
+The simulation now depends on ``make chains``, which writes the
+descriptions from the final databases first. The top's simulation with
+the new description had not ended when this record was written.
+
 =====================  ================  ================  ================
 figure                 ``top-route-13``  ``top-route-14``  this run
 =====================  ================  ================  ================
