@@ -106,8 +106,10 @@ that of ``top-route-13``::
   SHIFT FAIL: 28320 errors, 35446 bits checked at scan_out, 340910 of 340910 flop states checked
 
 The simulation now depends on ``make chains``, which writes the
-descriptions from the final databases first. The top's simulation with
-the new description had not ended when this record was written.
+descriptions from the final databases first. Run again with the new
+description, the top's simulation passes::
+
+  SHIFT PASS: 39 chains, 35446 bits checked at scan_out, 34091 flops checked after each of 10 shifts
 
 =====================  ================  ================  ================
 figure                 ``top-route-13``  ``top-route-14``  this run

@@ -40,8 +40,8 @@ built at commit `8afb75c`, with the same figures as `runs/tile-route-1.rst`.
 Top figures come from the whole sign-off run of `runs/top-route-15.rst`
 (`make signoff` at commit `78a0841`) and the project's own checks on the
 same build, except where a row names `top-route-13`. Function figures
-come from the sign-off function checks of both levels. A clean clone of commit `2d953ec` passed `make ci`
-with an empty home folder in 13 minutes.
+come from the sign-off function checks of both levels. A clean clone of commit `326d696` passed `make ci`
+with an empty home folder in 14 minutes.
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -59,7 +59,7 @@ with an empty home folder in 13 minutes.
 | hold buffers under 8% of cell area | tile 3.81%; top 7.08% (4,441 hold cells, 325.2 of 4,594.0 um2) | `checks/hold_buffer_area.tcl` on `top-route-15` |
 | coverage 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 | mutants caught | tile 30 of 30; top 3 survivors, within the bars | sign-off mutants |
-| shift with the real stagger, every chain | routed tile 4 chains, 3,597 bits (`top-route-15`); routed top 39 chains, 35,446 bits (`top-route-13`; the run on `top-route-15` with its own chain description had not ended) | `tests/shift/run.sh` |
+| shift with the real stagger, every chain | routed tile 4 chains, 3,597 bits; routed top 39 chains, 35,446 bits | `tests/shift/run.sh` on `top-route-15` |
 
 What is closed:
 
