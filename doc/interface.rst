@@ -511,9 +511,11 @@ Core reset
   current layer that were not transferred are discarded. A command held through
   the reset is sampled afresh after it under the look-ahead rule, with no batch
   open, so a LAYER or BATCH_END then sets ``ORDER``.
-- ``snap_avail`` falls within six ``clk_rd`` edges after the pin falls, once
-  the cleared full flag has crossed. Reads taken before it falls return the old
-  snapshot. It stays low until the next batch end.
+- ``snap_avail`` falls as soon as the pin falls, and the port takes no read
+  and no release from that edge. The core reset has a synchronizer of its own
+  on ``clk_rd`` for this, which asserts at once and releases two ``clk_rd``
+  edges after the pin rises. A read taken before the pin fell completes and
+  returns the old snapshot. ``snap_avail`` stays low until the next batch end.
 - A register request that is waiting for its acknowledge when the core reset
   begins is acknowledged once, and it is performed after the reset ends. This
   holds whether or not the core had taken it before the reset, because an

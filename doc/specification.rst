@@ -53,7 +53,7 @@ Level  Module        Cells                     Contents
 tile   ``pfp_tile``  20,519 (first synthesis)  ``SHOTS_PER_TILE`` shot lanes with their twirl
                                                generators, shared control decode, group clock
                                                gates and the readout register
-top    ``pfp_top``   about 12,000 (estimate)   tableau store, head and tap registers, sequencer,
+top    ``pfp_top``   about 20,300              tableau store, head and tap registers, sequencer,
                                                pulse merge and output FIFO, snapshot, register
                                                port, CSRs, reset and clock logic, eight tiles
 =====  ============  ========================  ==================================================
@@ -68,8 +68,24 @@ S is set to 8. The first synthesis of ``pfp_tile`` at S = 8 gave 20,519 cells,
 within the requirements' estimate of about 21,000 per tile, and S = 7 would
 give about 18,000. Figures in this document are given for S = 8.
 
-The top's own count is larger than the 10,000 of the requirements because the
-output FIFO alone holds 2,048 flops (see `Flow control`_).
+The top was first estimated at about 10,000 cells. Its first synthesis gave
+20,092 standard cells besides the macros, 5,843 of them flops, and the plan
+was corrected to about 20,300. Most of the flops are registers that the
+broadcast and flow control need at full width:
+
+=====================================  =====
+Register                               Flops
+=====================================  =====
+head register (four 128-bit slots)     512
+tap registers (four pairs)             2,048
+correction FIFO and output registers   2,048
+gather register                        256
+=====================================  =====
+
+These 4,864 flops come with a mux or clock-gate enable each, and the rest of
+the cells are the slot muxes, the sequencer, the register port and the CSRs.
+The sign-off size limit is a ceiling at about twice each level's estimate
+(42,000 cells for the tile and 40,000 for the top).
 
 
 Data flow
@@ -189,8 +205,13 @@ against a free FIFO entry (credit). A credit taken by a word issued at edge
 - one edge for the pop with ``corr_ready`` high
 - one edge to update the credit count
 
-Eight credits therefore keep one word a cycle flowing. The FIFO is the output
-register and seven entries of 256 bits, 2,048 flops in all. In the RTL its
+Eight credits therefore keep one word a cycle flowing. The FIFO is two output
+registers and six entries of 256 bits, 2,048 flops in all. The two output
+registers take turns at driving ``corr_data``. A pop hands the port to the
+other register, and the oldest waiting word is loaded into an empty output
+register on the next edge from state that is already registered. So
+``corr_ready``, which arrives 355 ps into the cycle, reaches only the select,
+the two valid flags and the credit count, and none of the 512 data enables. In the RTL its
 depth is ``READ_DELAY + 3``, with ``READ_DELAY`` = 5 edges from issue to the
 gather register. A stage that placement adds to that path raises
 ``READ_DELAY``, and the depth and the latency follow.
@@ -484,7 +505,8 @@ Clock crossings are limited to these:
   fields
 - the register domain's asynchronous reset, synchronized into ``clk_core``
 - the snapshot's full and release flags
-- the three reset inputs
+- the three reset inputs, with the core reset also synchronized into
+  ``clk_rd`` for the snapshot port
 
 Every level crosses through two plain flops (``pfp_sync``) that have no reset,
 so each side keeps seeing the other side's state through a reset of its own.
@@ -514,6 +536,11 @@ logic takes a synchronous reset from its domain's reset synchronizer
   from the first edge at which its reset pin is low (the plan review, finding
   R7). The core sides of the register port and of the snapshot act on the
   timed reset only.
+- The snapshot port is read on ``clk_rd`` but shows state of the core, so
+  ``rst_core_n`` has a second synchronizer on ``clk_rd``. Its ``rst_async_n``
+  closes the port (``snap_avail``, read and release acceptance) as soon as the
+  core reset pin falls, and its ``rst_sync_n`` keeps ``snap_avail`` low until
+  the cleared full flag has crossed.
 
 The tiles take ``rst_n`` from a flop in each tap, one edge after the rest of
 the top, so the reset net never crosses the spine unregistered. What each

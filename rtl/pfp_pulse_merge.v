@@ -3,7 +3,7 @@
 
 module pfp_pulse_merge #(
   parameter READ_DELAY = 5,          // edges from word issue to the gather register
-  parameter DEPTH = 8                // correction FIFO entries, output register included
+  parameter DEPTH = 8                // correction FIFO entries, both output registers included
 ) (
   input  wire          clk,
   input  wire          rst_async_n,
@@ -33,7 +33,7 @@ module pfp_pulse_merge #(
 );
 
   localparam LAST_SHOT = 8 * `SHOTS_PER_TILE - 1;
-  localparam ENTRIES = DEPTH - 1;
+  localparam ENTRIES = DEPTH - 2;
   localparam [3:0] LAST_ENTRY = ENTRIES - 1;
 
   // WORD TAG DELAY
@@ -131,28 +131,43 @@ module pfp_pulse_merge #(
   // CORRECTION FIFO
 
   // The sequencer issues a word only against a free entry, so a word that
-  // reaches the gather register always has room. Every word is written into
-  // the entry at the write pointer, and the pointer only moves when the word
-  // does not go straight to the output register.
-  reg         out_valid;
-  reg [255:0] out_data;
+  // reaches the gather register always has room. Two output registers take
+  // turns at driving the port. corr_ready moves only the select and the valid
+  // flags, and the wide registers load from state that is already
+  // registered, so the late input reaches a handful of flops and not the
+  // 512 data enables.
+  reg         show_b;
+  reg         valid_a;
+  reg         valid_b;
+  reg [255:0] data_a;
+  reg [255:0] data_b;
   reg [3:0]   write_pointer;
   reg [3:0]   read_pointer;
-  reg [4:0]   stored;
+  reg [3:0]   stored;
 
-  wire in_valid;
-  wire pop;
-  wire out_free;
-  wire bypass;
-  wire push;
-  wire take;
+  wire         shown_valid;
+  wire         other_valid;
+  wire         in_valid;
+  wire         pop;
+  wire         room;
+  wire         bypass;
+  wire         push;
+  wire         take;
+  wire         next_valid;
+  wire [255:0] next_word;
+  wire         load_shown;
+  wire         load_other;
+  wire         load_a;
+  wire         load_b;
 
+  assign shown_valid = show_b ? valid_b : valid_a;
+  assign other_valid = show_b ? valid_a : valid_b;
   assign in_valid = gather_valid & ~gather_copy;
-  assign pop = out_valid & corr_ready & rst_async_n;
-  assign out_free = ~out_valid | pop;
-  assign bypass = in_valid & out_free & (stored == 5'd0);
+  assign pop = shown_valid & corr_ready & rst_async_n;
+  assign room = ~shown_valid | ~other_valid;
+  assign bypass = in_valid & room & (stored == 4'd0);
   assign push = in_valid & ~bypass;
-  assign take = out_free & (stored != 5'd0);
+  assign take = room & (stored != 4'd0);
 
   // entries
   wire [256*ENTRIES-1:0] entry_data;
@@ -183,7 +198,7 @@ module pfp_pulse_merge #(
     if (!rst_sync_n) begin
       write_pointer <= 4'd0;
       read_pointer <= 4'd0;
-      stored <= 5'd0;
+      stored <= 4'd0;
     end else begin
       if (push) begin
         write_pointer <= (write_pointer == LAST_ENTRY) ? 4'd0 : write_pointer + 4'd1;
@@ -193,29 +208,46 @@ module pfp_pulse_merge #(
         read_pointer <= (read_pointer == LAST_ENTRY) ? 4'd0 : read_pointer + 4'd1;
       end
 
-      stored <= stored + {4'd0, push} - {4'd0, take};
+      stored <= stored + {3'd0, push} - {3'd0, take};
     end
   end
 
-  // output register
+  // output registers
+  // The oldest word goes to the shown register when it is empty, else to
+  // the other one. A pop hands the port to the other register.
+  assign next_valid = take | bypass;
+  assign next_word = take ? entry_data[256*read_pointer +: 256] : mapped_word;
+  assign load_shown = next_valid & ~shown_valid;
+  assign load_other = next_valid & shown_valid & ~other_valid;
+  assign load_a = show_b ? load_other : load_shown;
+  assign load_b = show_b ? load_shown : load_other;
+
   always @(posedge clk) begin
     if (!rst_sync_n) begin
-      out_valid <= 1'b0;
+      show_b <= 1'b0;
+      valid_a <= 1'b0;
+      valid_b <= 1'b0;
     end else begin
-      out_valid <= take | bypass | (out_valid & ~pop);
+      show_b <= show_b ^ pop;
+      valid_a <= load_a | (valid_a & ~(pop & ~show_b));
+      valid_b <= load_b | (valid_b & ~(pop & show_b));
     end
   end
 
   always @(posedge clk) begin
-    if (take) begin
-      out_data <= entry_data[256*read_pointer +: 256];
-    end else if (bypass) begin
-      out_data <= mapped_word;
+    if (load_a) begin
+      data_a <= next_word;
     end
   end
 
-  assign corr_valid = out_valid & rst_async_n;
-  assign corr_data = out_data;
+  always @(posedge clk) begin
+    if (load_b) begin
+      data_b <= next_word;
+    end
+  end
+
+  assign corr_valid = shown_valid & rst_async_n;
+  assign corr_data = show_b ? data_b : data_a;
   assign credit_return = pop;
 
 endmodule

@@ -1,7 +1,6 @@
 // Final frame snapshot, written on clk_core and read on clk_rd.
 module pfp_snapshot (
     input  wire        clk_core,
-    input  wire        rst_core_async_n,  // unused, the core side acts on the timed reset only
     input  wire        rst_core_sync_n,
     input  wire        copy_we,
     input  wire [5:0]  copy_addr,
@@ -13,6 +12,8 @@ module pfp_snapshot (
     input  wire        clk_rd,
     input  wire        rst_rd_async_n,
     input  wire        rst_rd_sync_n,
+    input  wire        rst_core_rd_async_n,  // core reset on clk_rd
+    input  wire        rst_core_rd_sync_n,
     input  wire        snap_rd_en,
     input  wire [5:0]  snap_addr,
     input  wire        snap_release,
@@ -73,7 +74,11 @@ module pfp_snapshot (
 
     // READ CLOCK SIDE
 
-    assign snap_avail = available & rst_rd_async_n;
+    // The core reset has its own synchronizer on clk_rd, so the port stops
+    // taking reads and releases as soon as rst_core_n falls. Without it the
+    // port would go on for the six clk_rd edges that the cleared full flag
+    // takes to cross.
+    assign snap_avail = available & rst_rd_async_n & rst_core_rd_async_n;
     assign take_release = snap_release & snap_avail;
     assign take_read = snap_rd_en & snap_avail;
 
@@ -86,7 +91,7 @@ module pfp_snapshot (
 
     // Snapshot available
     always @(posedge clk_rd) begin
-        available <= rst_rd_sync_n & full_seen & !release_level & !take_release;
+        available <= rst_rd_sync_n & rst_core_rd_sync_n & full_seen & !release_level & !take_release;
     end
 
     // Read pipeline

@@ -120,6 +120,8 @@ module pfp_top (
   wire rst_rd_sync_n;
   wire rst_reg_async_n;
   wire rst_reg_sync_n;
+  wire rst_core_rd_async_n;
+  wire rst_core_rd_sync_n;
 
   pfp_reset_sync u_reset_sync_core (
     .clk         (clk_top),
@@ -135,6 +137,14 @@ module pfp_top (
     .test_mode   (test_mode),
     .rst_async_n (rst_rd_async_n),
     .rst_sync_n  (rst_rd_sync_n)
+  );
+
+  pfp_reset_sync u_reset_sync_core_rd (
+    .clk         (clk_rd_top),
+    .rst_pin_n   (rst_core_n),
+    .test_mode   (test_mode),
+    .rst_async_n (rst_core_rd_async_n),
+    .rst_sync_n  (rst_core_rd_sync_n)
   );
 
   pfp_reset_sync u_reset_sync_reg (
@@ -657,25 +667,26 @@ module pfp_top (
   // SNAPSHOT
 
   pfp_snapshot u_snapshot (
-    .clk_core         (clk_top),
-    .rst_core_async_n (rst_core_async_n),
-    .rst_core_sync_n  (rst_core_sync_n),
-    .copy_we          (copy_we),
-    .copy_addr        (copy_addr),
-    .copy_x           (copy_x),
-    .copy_z           (copy_z),
-    .copy_done        (copy_done),
-    .snap_full        (snap_full),
-    .clk_rd           (clk_rd_top),
-    .rst_rd_async_n   (rst_rd_async_n),
-    .rst_rd_sync_n    (rst_rd_sync_n),
-    .snap_rd_en       (snap_rd_en),
-    .snap_addr        (snap_addr),
-    .snap_release     (snap_release),
-    .snap_rd_valid    (snap_rd_valid),
-    .snap_x           (snap_x),
-    .snap_z           (snap_z),
-    .snap_avail       (snap_avail)
+    .clk_core            (clk_top),
+    .rst_core_sync_n     (rst_core_sync_n),
+    .copy_we             (copy_we),
+    .copy_addr           (copy_addr),
+    .copy_x              (copy_x),
+    .copy_z              (copy_z),
+    .copy_done           (copy_done),
+    .snap_full           (snap_full),
+    .clk_rd              (clk_rd_top),
+    .rst_rd_async_n      (rst_rd_async_n),
+    .rst_rd_sync_n       (rst_rd_sync_n),
+    .rst_core_rd_async_n (rst_core_rd_async_n),
+    .rst_core_rd_sync_n  (rst_core_rd_sync_n),
+    .snap_rd_en          (snap_rd_en),
+    .snap_addr           (snap_addr),
+    .snap_release        (snap_release),
+    .snap_rd_valid       (snap_rd_valid),
+    .snap_x              (snap_x),
+    .snap_z              (snap_z),
+    .snap_avail          (snap_avail)
   );
 
   // TOP SCAN CHAINS

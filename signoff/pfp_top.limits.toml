@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 20000
+cells = 40000
 
 [limits]
 ir_drop_pct = 2.0
@@ -67,3 +67,7 @@ max = 32
 [[goal]]
 figure = "bench_first_word_latency"
 max = 11
+
+[[goal]]
+figure = "die_area_um2"
+max = 107000

@@ -73,7 +73,7 @@ fails = "bench"
 scheme = "reset"
 from = ["rst_core_n", "rst_rd_n", "rst_reg_n"]
 modes = ["func"]
-reason = "Each reset pin clears the first and sets the second DFFASRHQNx1 stage of its domain's synchronizer, which releases two edges after the pin rises"
+reason = "Each reset pin clears the first and sets the second DFFASRHQNx1 stage of its domain's synchronizer, which releases two edges after the pin rises. rst_core_n has a second such synchronizer on clk_rd, which closes the snapshot port during a core reset"
 
 [[crossing]]
 scheme = "other"

@@ -48,27 +48,9 @@ set_propagated_clock [all_clocks]
 set_false_path -from [get_ports scan_en]
 
 # TEST CLOCKS
-# The tree stage's test clocks and shift budgets, repeated here since the
-# stage's written SDC is no longer read. Without them the repair left input
-# hold in shift at -13.7 ps (cmd_data[1]) and output hold at -4.8 ps
-# (snap_z) at sign-off of top-route-14.
-unset_case_analysis [get_ports test_mode]
-create_clock -name clk_scan0 -period 10000 -waveform {0 5000} [get_ports clk_scan0]
-create_clock -name clk_scan1 -period 10000 -waveform {2500 7500} [get_ports clk_scan1]
-create_clock -name clk_scan2 -period 10000 -waveform {5000 10000} [get_ports clk_scan2]
-create_clock -name clk_scan3 -period 10000 -waveform {7500 12500} [get_ports clk_scan3]
-set_propagated_clock [get_clocks clk_scan*]
-set_clock_uncertainty -setup 300 [get_clocks clk_scan*]
-set_clock_uncertainty -hold 8 [get_clocks clk_scan*]
-set_clock_groups -physically_exclusive -group {clk_core clk_rd clk_reg} -group {clk_scan0 clk_scan1 clk_scan2 clk_scan3}
-
-foreach port {rst_core_n rst_rd_n rst_reg_n} {
-  unset_path_exceptions -from [get_ports $port]
-}
-
-unset_path_exceptions -from [get_ports scan_in*]
-unset_path_exceptions -to [get_ports scan_out*]
-source $::env(TOP_CONSTRAINTS)/scan_ports.sdc
+# The tree stage's test clocks and test budgets, since the stage's written
+# SDC is no longer read.
+source $::env(TOP_CONSTRAINTS)/flow_test_clocks.sdc
 report_state "Before the ECO"
 
 # STARTING POINT

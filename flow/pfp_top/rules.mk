@@ -108,10 +108,10 @@ $(eval $(call stamp,top_synth,$(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(TILE_VIEW_FI
 $(eval $(call stamp,top_floorplan,$(STAMPS)/top_synth.md5 $(TOP_FLOORPLAN_SCRIPTS),$(TOP_DONT_USE)))
 $(eval $(call stamp,top_place,$(STAMPS)/top_floorplan.md5 $(TOP_PLACE_SCRIPTS)))
 $(eval $(call stamp,top_place_report,$(STAMPS)/top_place.md5 flow/pfp_top/place_report.tcl constraints/pfp_top/func.sdc))
-$(eval $(call stamp,top_cts,$(STAMPS)/top_place.md5 $(TOP_BACK_END) flow/common/pre_cts.tcl flow/pfp_top/pre_cts.tcl flow/pfp_top/post_cts.tcl constraints/pfp_top/scan_ports.sdc $(TILE_VIEWS)/pfp_tile_slow_latency.txt))
+$(eval $(call stamp,top_cts,$(STAMPS)/top_place.md5 $(TOP_BACK_END) flow/common/pre_cts.tcl flow/pfp_top/pre_cts.tcl flow/pfp_top/post_cts.tcl constraints/pfp_top/scan_ports.sdc constraints/pfp_top/flow_test_clocks.sdc $(TILE_VIEWS)/pfp_tile_slow_latency.txt))
 $(eval $(call stamp,top_grt,$(STAMPS)/top_cts.md5,$(TOP_GRT_SETTINGS)))
 $(eval $(call stamp,top_route,$(STAMPS)/top_grt.md5))
-$(eval $(call stamp,top_eco,$(STAMPS)/top_route.md5 flow/pfp_top/eco.tcl constraints/pfp_top/flow.sdc constraints/pfp_top/func.sdc))
+$(eval $(call stamp,top_eco,$(STAMPS)/top_route.md5 flow/pfp_top/eco.tcl constraints/pfp_top/flow.sdc constraints/pfp_top/func.sdc constraints/pfp_top/flow_test_clocks.sdc constraints/pfp_top/scan_ports.sdc))
 $(eval $(call stamp,top_vt,$(STAMPS)/top_eco.md5 flow/pfp_top/vt_eco.tcl constraints/pfp_top/func.sdc))
 $(eval $(call stamp,top_final,$(STAMPS)/top_vt.md5 $(TILE_VIEWS)/pfp_tile.gds))
 
