@@ -1,15 +1,12 @@
-# The global route estimate reads the row-bit wires to the taps and some
-# hold and setup paths differently from the routed wires: sign-off of the
-# routed top found slew up to 0.366 ns against 0.32, hold at FF down to
-# -45.7 ps and setup at SS down to -51.4 ps. This stage repairs them on the
-# routed database with its extracted parasitics, and routes only what it
-# changed.
+# Repair of the routed top on its own extraction, since the global route
+# estimate reads the row-bit wires to the taps and some hold and setup paths
+# differently from the routed wires.
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# The SDC that the flow writes holds the port budgets' reference registers
-# as the tree stage chose them, and the routed top's arrivals differ. The
-# session starts without constraints and reads the flow's own file once
-# the parasitics are in, as the threshold stage does.
+# The written SDC holds the port budgets' reference registers as the tree
+# stage chose them. The session starts without constraints and reads the
+# flow's own file once the parasitics are in, so the budgets count from the
+# routed arrivals.
 set no_constraints $::env(RESULTS_DIR)/5_3_none.sdc
 close [open $no_constraints w]
 load_design 5_3_routed.odb 5_3_none.sdc
@@ -75,10 +72,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # CHAIN ENDS
-# A top chain that ends on the first stage of a synchronizer makes that
-# stage drive a port, which the crossings check refuses (u_ack_sync.first
-# on scan_out[37] after the chains were ordered by domain). Such a stage
-# trades places with the flop ahead of it in its chain.
+# A chain must not end on the first stage of a synchronizer, since that
+# stage would then drive a port. Such a stage trades places with the flop
+# ahead of it in its chain.
 proc chain_source {iterm} {
   set net [$iterm getNet]
 
@@ -134,8 +130,7 @@ foreach bit $::env(SCAN_CHAIN_BITS) {
   }
 
   # The buffers on the way to the port stay in place and now follow the
-  # flop ahead. Taking the port's net instead sent the stage's output to the
-  # south edge and back (2.5 ns of slew at sign-off).
+  # flop ahead, so the stage's output does not travel to the port and back.
   set before_last [chain_source [$last findITerm SI]]
   set last_input [[$last findITerm SI] getNet]
   set before_input [[$before_last findITerm SI] getNet]
@@ -153,19 +148,12 @@ foreach bit $::env(SCAN_CHAIN_BITS) {
 }
 
 # REPAIR
-# The resizer has no parasitics for the nets that it makes, so its own slew
-# repair put a BUFx2 11 um from the driver of a 145 um net and left the rest
-# of the wire on it. Each net over the slew limit instead gets a buffer
-# halfway to its farthest load, which takes over every load.
-# Routing again moves a net's slew by up to 50 ps (a row-bit pin went from
-# under 272 to 320.6 ps in top-route-8), so every net within 20% of the
-# limit is taken. A net of three loads or fewer is taken within 30%: two
-# spine nets to the taps went from under 256 ps to 0.33 ns in top-route-10.
-# Nets with more loads stay at 20%, since one buffer then takes them all
-# (at 30%, a 52-load scan enable net went to 0.469 ns in top-route-11). A
-# BUFx4 left such a net at 0.453 ns in top-route-14 (52 SE pins over
-# 111 um, the buffer in the middle), so a net of more than three loads
-# gets a BUFx12f.
+# The resizer has no parasitics for the nets that it makes, and its own
+# slew repair leaves most of a long wire behind its buffer. Each net over
+# the slew limit instead gets a buffer halfway to its farthest load, which
+# takes over every load. Routing again moves a net's slew by up to 50 ps,
+# so nets within 20% of the limit are taken, and within 30% for three loads
+# or fewer. A net of more than three loads gets a BUFx12f.
 set report $::env(RESULTS_DIR)/5_4_eco_slew.rpt
 set few_loads_slew 224
 set_max_transition $few_loads_slew [current_design]
@@ -277,8 +265,8 @@ dict for {name net} $slew_nets {
   }
 
   # A net of many loads spread along a column is split into groups of at
-  # most 40 um, each with a buffer at its middle: in top-route-15 one
-  # BUFx12f left 52 SE pins over 111 um at 0.3915 ns, the wire's slew.
+  # most 40 um, each with a buffer at its middle, since behind a single
+  # buffer the wire's own slew stays over the limit.
   set xs {}
   set ys {}
   foreach iterm $loads {
@@ -328,14 +316,9 @@ puts "ECO: [dict size $slew_nets] nets over the slew limit, $::slew_buffers buff
 
 # CLOCK GATE BALANCE
 # The tree stage balances the clock gates on its placement estimate, which
-# reads their gated branches slower than the extraction does: once routed,
-# the head's slots and the output queue's entries still arrived 35 to 67 ps
-# ahead of the taps and the output register (top-route-5), and their paths
-# missed hold at FF. Each gate whose registers arrive more than 15 ps ahead
-# of their domain's mean at SS gets a BUFx4 ahead of its clock pin for each
-# 15 ps of the gap. On the routed database of top-route-5, in func at FF,
-# this took the hold misses from 335 endpoints (TNS -1,967 ps) to 88
-# (-655 ps) with 18 buffers, and left setup as it was.
+# reads their gated branches slower than the extraction does. Each gate
+# whose registers arrive more than 15 ps ahead of their domain's mean at SS
+# gets a BUFx4 ahead of its clock pin for each 15 ps of the gap.
 proc gate_registers {gate} {
   set registers {}
   set pending [list [[$gate findITerm GCLK] getNet]]
@@ -447,13 +430,10 @@ dict for {name count} $gate_delays {
 puts "ECO: [dict size $gate_delays] clock gates delayed with $gate_buffers buffers"
 
 # INPUT PORT REGISTERS
-# The input budgets count from the registers' mean clock arrival, which the
-# timer takes late, and a register below the mean captures early: corr_ready
-# reached the output queue's enables with -14 ps at sign-off of top-route-4,
-# while the same registers had 127 ps to spare toward corr_data. A register
-# that misses setup from an input port, and whose own paths have 60 ps to
-# spare, takes a buffer ahead of its clock pin for each 15 ps that it
-# misses, three at most.
+# The input budgets count from the registers' mean clock arrival, so a
+# register below the mean captures early. A register that misses setup from
+# an input port, and whose own paths have 60 ps to spare, takes a buffer
+# ahead of its clock pin for each 15 ps that it misses, three at most.
 set port_inputs [get_ports -filter "direction == input" {cmd_* corr_* snap_* reg_*}]
 
 # The registers are chosen before the netlist changes, since a change
@@ -491,9 +471,7 @@ puts "ECO: [dict size $skew_registers] registers behind input ports take $clock_
 
 # CLOCK PIN SLEW
 # Sign-off holds register clock pins to 60 ps at TT, about 70 ps at SS. A
-# register far out on its leaf (u_tap3/tile_row_valid: 38 um from the leaf
-# buffer, 73.5 ps at SS and 62.3 ps at TT in top-route-10, where an SLVT
-# leaf buffer changed nothing) takes a buffer of its own beside it. The
+# register far out on its leaf takes a buffer of its own beside it, and the
 # repair below sees the later clock.
 set slow_clock_pins {}
 
@@ -520,22 +498,17 @@ puts "ECO: [llength $slow_clock_pins] register clock pins over 65 ps at SS take 
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 
 # The resizer times the nets that it makes with wire load models, and its
-# hold repair spent every ps of setup slack that it saw: on top-route-5 it
-# took corr_ready into the output register from +38.7 ps to +0.3 ps in its
-# own view, and sign-off then read -74.7 ps there. Hold buffers therefore
-# leave 40 ps of setup slack in that view (in a trial on the same database,
-# every hold miss was still repaired, with 5,165 hold cells against 5,160).
-# The threshold stage after the ECO mends small hold misses on sign-off's
-# parasitics, so the margin is 2 ps (194 hold buffers against 572 at 10 ps
-# on the routed database of top-route-6).
+# hold repair would spend every ps of setup slack that it sees, so hold
+# buffers leave 40 ps of setup slack in that view. The threshold stage
+# after the ECO mends small hold misses on sign-off's parasitics, so the
+# hold margin here is 2 ps.
 repair_timing -hold -hold_margin 2 -setup_margin 40 -verbose
 
 # DELAYED REGISTERS
-# The repair times a new clock buffer with an estimated wire, and sign-off
-# of top-route-13 read the scan step into u_tap3/tile_row_valid, a bare
-# wire behind such a buffer, 6 ps later than the repair had (-4.3 ps at FF).
-# A data pin of a register whose clock this stage delayed takes up to three
-# BUFx2 ahead of it while its hold is under 15 ps and its setup over 200 ps.
+# The repair times a new clock buffer with an estimated wire, so sign-off
+# can read such a register's clock several ps later. A data pin of a
+# register whose clock this stage delayed takes up to three BUFx2 ahead of
+# it while its hold is under 15 ps and its setup over 200 ps.
 set data_buffers 0
 
 proc pin_slack {pin side} {
@@ -598,12 +571,11 @@ foreach inst [$block getInsts] {
 }
 
 # ROUTING
-# The router read the kept wires of unchanged nets as obstacles beside new
-# routes for every net and reported half a million violations in its first
-# pass. Every signal wire is therefore removed, and the flow's own routing
-# stage routes every net again along its global route, which the repair
-# changed only for the nets that it touched. Routed in this session, the
-# wires came out with thousands of shorts that the router had not reported.
+# Every signal wire is removed, and the flow's own routing stage routes
+# every net again along its global route, which the repair changed only for
+# the nets that it touched. With the unchanged wires kept, the router took
+# them as obstacles and reported half a million violations in its first
+# pass.
 set added 0
 set sized 0
 

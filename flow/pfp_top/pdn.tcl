@@ -19,10 +19,10 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # ROW ENDS
 # Rows stop 2 um short of each macro, up to 5 um past the last M5 strap of
 # the regular pitch. The SRAM clock buffers and the clock trunk stand at
-# such ends beside the banks' clock pins, and on the routed top of
-# top-route-4 they drew 16 mV (2.3%) through 5 um of M1 and M2 rail. Each
-# row end more than 1 um past a strap pair gets a pair of its own just
-# inside it. A pair spans 0.312 um from the left edge of its VSS strap.
+# such ends beside the banks' clock pins and would draw through several um
+# of M1 and M2 rail. Each row end more than 1 um past a strap pair gets a
+# pair of its own just inside it. A pair spans 0.312 um from the left edge
+# of its VSS strap.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_west [expr {[[$block getCoreArea] xMin] / double($dbu)}]
@@ -86,9 +86,8 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 \
 add_pdn_connect -grid sram -layers {M4 M5}
 
 # A snapshot macro is 8.4 um wide, so the top grid crosses it with one M5
-# strap of each net. On the routed top of top-route-4 the macro read a drop
-# of 17.6 mV against about 7 mV around it, and 12.1 mV with its own M5
-# straps every 1.08 um in a grid rebuilt on that database.
+# strap of each net, and its drop stands out. It gets its own M5 straps
+# every 1.08 um.
 define_pdn_grid -name snapshot -voltage_domains CORE -macro -cells fakeregfile_64x64 \
   -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid snapshot -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3

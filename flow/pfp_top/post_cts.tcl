@@ -11,8 +11,7 @@ set_propagated_clock [all_clocks]
 # scan_en is static in the functional mode and changes only in the test
 # modes, at the 10 ns scan period. The flow's SDC leaves it free so that the
 # shift paths get hold repair, but its own paths to every SE pin and clock
-# gate are not timed at the functional clock: they ran through a chain of
-# twelve buffers and missed setup by up to 590 ps. The mode files hold it by
+# gate are not timed at the functional clock. The mode files hold it by
 # case analysis.
 set_false_path -from [get_ports scan_en]
 
@@ -212,12 +211,9 @@ foreach entry $::sram_clock_pins {
     set own_buffer [$block findInst clock_balance_$::balance_buffers]
   }
 
-  # A second buffer beside a pin far from its driver. The SRAM clock pins
-  # hung 38 to 217 um from their buffers at the tap points, and at sign-off
-  # of top-route-4 the tableau banks' pins saw 145 ps of slew and 64 ps of
-  # wire delay at FF, which the estimate here had not shown: the banks were
-  # clocked with the registers instead of 60 ps ahead, and their write data
-  # took 868 hold buffers.
+  # A second buffer beside a pin far from its driver, since the estimate
+  # here misses most of the slew and wire delay of a long clock wire to an
+  # SRAM pin, and the bank would then lose its early clock.
   foreach candidate [[$iterm getNet] getITerms] {
     if {[$candidate isOutputSignal]} {
       lassign [location $candidate] driver_x driver_y
@@ -281,9 +277,8 @@ puts [format "Tile insertion delay %.1f ps" $tile_latency]
 
 # The tree builder gives each tile a leaf net of its own, so each tile is
 # delayed on its own. The target lies 35 ps after the tap mean less the
-# insertion delay: at sign-off of top-route-4 the tile pins arrived about
-# 35 ps earlier than this estimate had them, setup into tiles 6 and 7
-# missed by 36.7 ps, and hold at the row pins had 128 ps to spare at FF.
+# insertion delay, since the routed tile pins arrive about 35 ps earlier
+# than this estimate has them, and the row pins have hold to spare at FF.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "pfp_tile" || ![regexp {u_tile([0-7])$} [$inst getName] -> tile]} {
     continue
@@ -300,15 +295,13 @@ foreach inst [$block getInsts] {
 
 # PORT AND TAP REGISTERS
 # The tiles' pins and the port budgets count from the mean clock arrival, but
-# the tree builder leaves some registers on leaves far from it: a tap's
-# batch_start register hung 136 ps after its pair's mean and missed setup
-# into its tile by 55 ps. Each tap register more than 30 ps after its pair's
-# mean, and each register on a port path more than 30 ps from its domain's
-# mean, is hung from the net of its own branch whose driver arrives nearest
-# the target, within 40 um. A net takes at most six such registers, to keep
-# its slew. Early tap registers stay, since hold repair serves them. The reset
-# synchronizers count as port registers, since the reset pins count from the
-# mean too: the core's second stage missed removal in shift by 215 ps.
+# the tree builder leaves some registers on leaves far from it. Each tap
+# register more than 30 ps after its pair's mean, and each register on a
+# port path more than 30 ps from its domain's mean, is hung from the net of
+# its own branch whose driver arrives nearest the target, within 40 um. A
+# net takes at most six such registers, to keep its slew. Early tap
+# registers stay, since hold repair serves them. The reset synchronizers
+# count as port registers, since the reset pins count from the mean too.
 set means [register_means]
 
 proc tree_root {net} {
@@ -492,8 +485,7 @@ estimate_parasitics -placement
 # A register that is still late, or whose leaf has moved already, gets a
 # buffer of its own beside it, driven from the inner net of its branch
 # within 200 um that comes nearest the target. The control registers of
-# taps 2 and 3 found no earlier leaf within 150 um, and u_tap3's
-# batch_start missed setup into its tile by 51 ps at sign-off.
+# the southern taps often find no earlier leaf nearby.
 set own_buffers 0
 
 foreach entry $stranded {
@@ -548,12 +540,9 @@ puts "Hung $moved port and tap registers from other tree nets, $moved_leaf_count
 
 # CLOCK PIN SLEW
 # The tree builder can put a register on a leaf whose other sinks are far
-# away: u_tap3's tile_rst_n sat 115 um from the rest of its leaf and saw
-# 137 ps of clock slew at TT, against 60 ps. A register more than 50 um from
-# its leaf's driver gets a buffer beside it on the same net. So does a
-# register hung from a trunk net that spans more than 80 um: u_tap0's
-# tile_seed[14] sat 46 um from the driver of a 130 um trunk and saw 91.6 ps
-# at TT.
+# away, where its clock slew exceeds sign-off's 60 ps at TT. A register more
+# than 50 um from its leaf's driver gets a buffer beside it on the same
+# net. So does a register hung from a trunk net that spans more than 80 um.
 set far_sinks 0
 
 foreach net [$block getNets] {
@@ -603,14 +592,12 @@ puts "Gave $far_sinks registers far from their leaf driver a buffer beside them.
 
 # GATED GROUPS
 # The tree builder balances the net behind each clock gate on its own, and
-# the gates near the root came out early. At sign-off of top-route-4 the
-# head's slot registers were 80 ps and the gather registers about 100 ps
-# ahead of the core mean at SS, the queue entries 50 ps, and the paths out
-# of them into the taps and the output queue held about 5,900 of its 9,659
-# hold buffers. The clock pin of every gate whose registers are on average
-# more than 25 ps ahead of their domain's mean is delayed by the difference.
-# This comes after the SRAM, tile and register moves, which change the
-# means, and ahead of the test clock balance, which reads them.
+# the gates near the root come out early, so the paths out of their
+# registers need many hold buffers. The clock pin of every gate whose
+# registers are on average more than 25 ps ahead of their domain's mean is
+# delayed by the difference. This comes after the SRAM, tile and register
+# moves, which change the means, and ahead of the test clock balance, which
+# reads them.
 proc gated_registers {gate} {
   set nets [list [[$gate findITerm GCLK] getNet]]
 
@@ -669,12 +656,10 @@ register_means
 # TEST CLOCK BALANCE
 # In the test modes every top flop shifts on clk_scan0, but the readout and
 # register trees are some 700 ps shorter than the core tree, which is
-# balanced against the tiles. Chain steps from their flops into core flops
-# then missed hold by up to 497 ps, and the register port's outputs missed
-# output hold by 303 ps. The scan clock input of their muxes is delayed by
-# the difference, which leaves the functional clocks as they are. The
-# probe clock on clk_scan0 stops at the muxes, which case analysis holds
-# on their functional input.
+# balanced against the tiles. The scan clock input of their muxes is
+# delayed by the difference at SS, which leaves the functional clocks as
+# they are. The probe clock on clk_scan0 stops at the muxes, which case
+# analysis holds on their functional input.
 create_clock -name scan_probe -period 10000 [get_ports clk_scan0]
 set_propagated_clock [get_clocks scan_probe]
 sta::worst_slack_cmd max
@@ -751,15 +736,14 @@ delete_clock [get_clocks scan_probe]
 # buffers than the resizer's default share of a fifth of the instances.
 # CHAIN ORDER BY CLOCK LEAF
 # The chains were stitched by place before the tree existed, so most steps
-# run between flops on different leaves of a tree some 700 ps deep. With the
-# derates on the branches that the two flops do not share, nearly every step
-# needed hold buffers (9,499 after the tree, 15.6% of the top's cell area).
-# Each chain keeps its flops and its ports, but is ordered again leaf by
-# leaf: the leaves in the order of their first flop along the old chain, and
-# the flops of a leaf as they were. Steps within a leaf share all but the leaf
-# wire. The leaves of one functional domain come together, since a step from
-# one domain's tree into another's is timed in the test modes only and
-# missed hold there by up to 126 ps. The buffers left without a load on the
+# run between flops on different leaves of a tree some 700 ps deep, and with
+# the derates on the branches that the two flops do not share nearly every
+# step would need hold buffers. Each chain keeps its flops and its ports,
+# but is ordered again leaf by leaf: the leaves in the order of their first
+# flop along the old chain, and the flops of a leaf as they were. Steps
+# within a leaf share all but the leaf wire. The leaves of one functional
+# domain come together, since a step from one domain's tree into another's
+# is timed in the test modes only. The buffers left without a load on the
 # old steps are removed.
 proc chain_members {} {
   set source [open $::env(RESULTS_DIR)/scan_chains.txt]
@@ -898,9 +882,8 @@ puts "Chain order by leaf: $steps_before steps between leaves before, $steps_aft
 
 # TEST MODE NET
 # Case analysis holds test_mode here, and the resizer leaves a constant net
-# alone, so its 173 loads at the clock muxes and reset bypasses were left on
-# one unbuffered wire with 2.65 ns of slew. Its repair runs with the case
-# analysis lifted.
+# alone, so its loads at the clock muxes and reset bypasses would stay on
+# one unbuffered wire. Its repair runs with the case analysis lifted.
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
@@ -910,8 +893,8 @@ detailed_placement
 orfs_write_db $::env(RESULTS_DIR)/4_1_balanced.odb
 
 # TEST CLOCKS
-# With the functional mode alone, steps between the top's domains missed
-# hold in shift at sign-off, and the reset synchronizers missed removal.
+# Steps between the top's domains and the reset synchronizers' removal are
+# timed only with the test clocks.
 source $::env(TOP_CONSTRAINTS)/flow_test_clocks.sdc
 
 estimate_parasitics -placement

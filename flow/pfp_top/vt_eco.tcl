@@ -1,18 +1,16 @@
 # The ECO repairs the routed top on its own extraction of the wires as they
 # were before its routing, and routing every net again then moves some of
-# them: sign-off of top-route-6 found setup -26.3 ps into tile 7, hold
-# -18.3 ps and three pins over the slew limit, all read as met by the ECO.
-# This stage reads sign-off's own parasitics of the final top and changes
-# threshold flavors only. The flavors of a cell share its outline and pins,
-# so no wire moves and the parasitics stay those of the final layout.
+# them. This stage reads sign-off's own parasitics of the final top and
+# changes threshold flavors only. The flavors of a cell share its outline
+# and pins, so no wire moves and the parasitics stay those of the final
+# layout.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # The SDC that the flow writes holds the port budgets' reference registers
-# as the tree stage chose them, and their arrivals have moved since: in
-# top-route-10 sign-off counted corr_ready from a register 14 ps later and
-# read setup -9.4 ps where this stage had read +5.1 ps. The session
-# therefore starts without constraints and reads the mode's own file once
-# the parasitics are in, so that the budgets count from today's mean.
+# as the tree stage chose them, and their arrivals have moved since. The
+# session therefore starts without constraints and reads the mode's own
+# file once the parasitics are in, so that the budgets count from today's
+# mean.
 set no_constraints $::env(RESULTS_DIR)/6_0_none.sdc
 close [open $no_constraints w]
 load_design 6_0_routed.odb 6_0_none.sdc
@@ -396,9 +394,8 @@ for {set round 1} {$round <= 4} {incr round} {
 # CLOCK PIN SLEW
 # Sign-off holds register clock pins to 60 ps at TT, a corner that this
 # stage does not load. At SS the same pins read about 1.18 times their TT
-# slew (u_tap3/tile_row_valid: 73.5 against 62.3 ps in top-route-10), so a
-# leaf whose register reads over 65 ps at SS takes SLVT, where hold and
-# setup keep their margins.
+# slew, so a leaf whose register reads over 65 ps at SS takes SLVT, where
+# hold and setup keep their margins.
 set clock_slew_target 65.0
 set leaves {}
 
