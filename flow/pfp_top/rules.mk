@@ -100,9 +100,10 @@ TOP_ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(WORK_HOME) NUM_CORES=$(TOP_NUM_CORES) \
   TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS)
 
-# The repair after global route aims 20% under the slew limit, since the
-# extracted wires of the row bits to the taps came out up to 14% over it.
-TOP_GRT_SETTINGS := SLEW_MARGIN=20
+# The repair after global route aims 35% under the slew limit, since even
+# with the fitted layer values the estimate of the longest row-bit wires to
+# the taps reads up to 32% under their extracted slew.
+TOP_GRT_SETTINGS := SLEW_MARGIN=35
 
 $(eval $(call stamp,top_synth,$(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(TILE_VIEW_FILES),$(TOP_SYNTH_DONT_USE)))
 $(eval $(call stamp,top_floorplan,$(STAMPS)/top_synth.md5 $(TOP_FLOORPLAN_SCRIPTS),$(TOP_DONT_USE)))
