@@ -81,7 +81,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export SCAN_CHAIN_BITS = 32 33 34 35 36 37 38
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/clock_roots.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/common/connect_supplies.tcl
 
 # BACK END

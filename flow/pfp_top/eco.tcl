@@ -162,6 +162,18 @@ set_max_transition 320 [current_design]
 set source [open $report]
 set slew_nets {}
 
+# The test control trees are built at placement with dont_touch buffers,
+# which the database refuses to move to another net.
+proc held_loads {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} {
+      return 1
+    }
+  }
+
+  return 0
+}
+
 foreach line [split [read $source] "\n"] {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name slew]} {
     continue
@@ -179,6 +191,10 @@ foreach line [split [read $source] "\n"] {
   }
 
   set net [$db_pin getNet]
+  if {[held_loads $net]} {
+    continue
+  }
+
   if {$slew >= 256 || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 4} {
     dict set slew_nets [$net getName] $net
   }
@@ -190,38 +206,10 @@ set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set strong_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
-proc center {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+source $::env(TOP_FLOW)/load_groups.tcl
 
-# The buffers are made in the database directly, since insert_buffer
-# crashes on a load inside a module.
-proc buffer_loads {net loads master x y} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $master eco_slew_$::slew_buffers]
-  set output [odb::dbNet_create $block eco_slew_net_$::slew_buffers]
-
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
-
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-
-  # The written netlist names a port's net after the port, so a port that
-  # moved to the buffer's output takes its name along. Left on the driver's
-  # net, the name joined the buffer's input to its output (scan_out[10]).
-  foreach port [$output getBTerms] {
-    if {[$net getName] eq [$port getName]} {
-      $net rename eco_slew_source_$::slew_buffers
-    }
-    $output rename [$port getName]
-  }
-
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+proc slew_buffer {net loads master x y} {
+  buffer_loads $net $loads $master eco_slew_$::slew_buffers eco_slew_net_$::slew_buffers $x $y
   incr ::slew_buffers
 }
 
@@ -249,13 +237,13 @@ dict for {name net} $slew_nets {
     continue
   }
 
-  lassign [center $driver] driver_x driver_y
+  lassign [load_center $driver] driver_x driver_y
   set far_x $driver_x
   set far_y $driver_y
   set far 0
 
   foreach iterm $loads {
-    lassign [center $iterm] x y
+    lassign [load_center $iterm] x y
     set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
     if {$distance > $far} {
       set far $distance
@@ -267,46 +255,17 @@ dict for {name net} $slew_nets {
   # A net of many loads spread along a column is split into groups of at
   # most 40 um, each with a buffer at its middle, since behind a single
   # buffer the wire's own slew stays over the limit.
-  set xs {}
-  set ys {}
-  foreach iterm $loads {
-    lassign [center $iterm] x y
-    lappend xs $x
-    lappend ys $y
-  }
+  set groups [expr {[llength $loads] > 3 ? [group_loads $loads [expr {20 * $dbu}] 32] : [list $loads]}]
 
-  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set span [expr {max($x_span, $y_span)}]
-  set groups [expr {[llength $loads] > 3 ? int(ceil(double($span) / (40 * $dbu))) : 1}]
-
-  if {$groups <= 1} {
+  if {[llength $groups] == 1} {
     set master [expr {[llength $loads] > 3 ? $strong_master : $buffer_master}]
-    buffer_loads $net $loads $master [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]
+    slew_buffer $net $loads $master [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]
     continue
   }
 
-  set axis [expr {$y_span >= $x_span ? 1 : 0}]
-  set ordered {}
-  foreach iterm $loads {
-    lappend ordered [list [lindex [center $iterm] $axis] $iterm]
-  }
-  set ordered [lsort -integer -index 0 $ordered]
-  set size [expr {int(ceil(double([llength $ordered]) / $groups))}]
-
-  for {set first 0} {$first < [llength $ordered]} {incr first $size} {
-    set group {}
-    set sum_x 0
-    set sum_y 0
-    foreach entry [lrange $ordered $first [expr {$first + $size - 1}]] {
-      set iterm [lindex $entry 1]
-      lappend group $iterm
-      lassign [center $iterm] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
+  foreach group $groups {
     set master [expr {[llength $group] > 3 ? $strong_master : $buffer_master}]
-    buffer_loads $net $group $master [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    slew_buffer $net $group $master {*}[load_middle $group]
   }
 
   incr split_nets
@@ -401,7 +360,7 @@ set ::clock_delay_buffers 0
 proc delay_clock_pin {clock_pin count} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-  lassign [center $clock_pin] x y
+  lassign [load_center $clock_pin] x y
 
   for {set step 0} {$step < $count} {incr step} {
     set name eco_clock_$::clock_delay_buffers
@@ -538,7 +497,7 @@ foreach name [lsort -unique $delayed_registers] {
       $iterm connect $output
       [$buffer findITerm A] connect $source
       [$buffer findITerm Y] connect $output
-      lassign [center $iterm] x y
+      lassign [load_center $iterm] x y
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       incr data_buffers

@@ -18,7 +18,8 @@ TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/pfp_top/, \
   post_floorplan.tcl) \
   flow/common/scan_swap.tcl
 
-TOP_PLACE_SCRIPTS := flow/pfp_top/clock_roots.tcl flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl
+TOP_PLACE_SCRIPTS := flow/pfp_top/clock_roots.tcl flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl \
+  flow/pfp_top/post_global_place.tcl flow/pfp_top/test_control_tree.tcl flow/pfp_top/load_groups.tcl
 TOP_BACK_END := flow/pfp_top/back_end.mk
 
 # TILE VIEWS
@@ -112,7 +113,7 @@ $(eval $(call stamp,top_place_report,$(STAMPS)/top_place.md5 flow/pfp_top/place_
 $(eval $(call stamp,top_cts,$(STAMPS)/top_place.md5 $(TOP_BACK_END) flow/common/pre_cts.tcl flow/pfp_top/pre_cts.tcl flow/pfp_top/post_cts.tcl constraints/pfp_top/scan_ports.sdc constraints/pfp_top/flow_test_clocks.sdc $(TILE_VIEWS)/pfp_tile_slow_latency.txt))
 $(eval $(call stamp,top_grt,$(STAMPS)/top_cts.md5,$(TOP_GRT_SETTINGS)))
 $(eval $(call stamp,top_route,$(STAMPS)/top_grt.md5))
-$(eval $(call stamp,top_eco,$(STAMPS)/top_route.md5 flow/pfp_top/eco.tcl constraints/pfp_top/flow.sdc constraints/pfp_top/func.sdc constraints/pfp_top/flow_test_clocks.sdc constraints/pfp_top/scan_ports.sdc))
+$(eval $(call stamp,top_eco,$(STAMPS)/top_route.md5 flow/pfp_top/eco.tcl flow/pfp_top/load_groups.tcl constraints/pfp_top/flow.sdc constraints/pfp_top/func.sdc constraints/pfp_top/flow_test_clocks.sdc constraints/pfp_top/scan_ports.sdc))
 $(eval $(call stamp,top_vt,$(STAMPS)/top_eco.md5 flow/pfp_top/vt_eco.tcl constraints/pfp_top/func.sdc))
 $(eval $(call stamp,top_final,$(STAMPS)/top_vt.md5 $(TILE_VIEWS)/pfp_tile.gds))
 

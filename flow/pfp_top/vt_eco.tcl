@@ -85,13 +85,14 @@ proc report_state {when} {
 report_state "Before"
 
 # FLAVOR SWAP
-# Returns 1 when the cell took the flavor (R, L or SL). Tiles, macros and
-# the clock tree keep theirs.
+# Returns 1 when the cell took the flavor (R, L or SL). Tiles, macros, the
+# clock tree and the dont_touch buffers of the test control trees keep
+# theirs.
 set swaps {}
 
 proc swap {inst flavor} {
   set master [[$inst getMaster] getName]
-  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem old] || $old eq $flavor} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem old] || $old eq $flavor || [$inst isDoNotTouch]} {
     return 0
   }
 
