@@ -218,7 +218,8 @@ $(PICTURES)/pfp_top_placed.png: $(TOP_RESULTS)/3_place.odb $(STAMPS)/tile_pictur
 signoff:
 	$(MAKE) --no-print-directory signoff-tile signoff-top; runs=$$?; \
 	$(MAKE) --no-print-directory own-checks; checks=$$?; \
-	test $$runs = 0 && test $$checks = 0
+	$(MAKE) --no-print-directory ir-table; table=$$?; \
+	test $$runs = 0 && test $$checks = 0 && test $$table = 0
 
 signoff-tile: tile-final
 	signoff run signoff/pfp_tile.toml
@@ -229,3 +230,4 @@ signoff-top: top-final signoff-tile
 # OWN CHECKS
 include checks/own_checks.mk
 include checks/flat_timing.mk
+include checks/ir.mk

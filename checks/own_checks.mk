@@ -1,7 +1,8 @@
 # OWN CHECKS
 # The specification's targets that sign-off does not measure, on each
 # level's final database. The top's drop check takes each tile's shift power
-# from the tile's run. Without SHIFT_VCD the shift activity is estimated.
+# from the tile's run. Both levels' shift activity comes from the top's
+# shift simulation, which dumps the tiles too.
 CHECKS := build/checks
 CHECK_LEVELS := pfp_tile pfp_top
 CHECK_RUN = FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads 4
@@ -14,7 +15,7 @@ CHECK_PLACED_pfp_top := $(TOP_RESULTS)
 CHECK_FAST_LIBS_pfp_top := $(CHECK_SRAM_LIBS) $(CURDIR)/$(TILE_VIEWS)/pfp_tile_fast.lib
 CHECK_TYPICAL_LIBS_pfp_top := $(CHECK_SRAM_LIBS)
 
-SHIFT_VCD ?=
+SHIFT_VCD ?= build/shift/top/shift.vcd
 SHIFT_VCD_SCOPES_pfp_tile ?= $(addprefix shift_bench.dut.u_tile,0 1 2 3 4 5 6 7)
 SHIFT_VCD_SCOPES_pfp_top ?= shift_bench.dut
 
@@ -40,7 +41,7 @@ $(addprefix hold-,$(CHECK_LEVELS)): hold-%: tile-final top-final
 # The top's run reads the tile's shift power, which the tile's run writes.
 shift-ir-pfp_top: shift-ir-pfp_tile
 
-$(addprefix shift-ir-,$(CHECK_LEVELS)): shift-ir-%: tile-final top-final
+$(addprefix shift-ir-,$(CHECK_LEVELS)): shift-ir-%: tile-final top-final shift-top
 	mkdir -p $(CHECKS)
 	CHECK_ODB=$(CHECK_RESULTS_$*)/6_final.odb CHECK_SDC=constraints/$*/shift.sdc \
 	  CHECK_SPEF=$(CHECK_RESULTS_$*)/6_final.spef CHECK_EXTRA_LIBS='$(CHECK_TYPICAL_LIBS_$*)' \

@@ -43,6 +43,12 @@ proc apply_activities {block activities clock} {
   dict for {name figures} $activities {
     set net [$block findNet $name]
 
+    # The clock tree names some nets after a hierarchical pin, and the
+    # database escapes the divider in them.
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {/ \\/} $name]]
+    }
+
     if {$net eq "NULL"} {
       incr unmatched
       continue
@@ -234,7 +240,15 @@ if {[catch {
           if {$here eq $scope} {
             set prefix ""
           } elseif {[string match $scope.* $here]} {
-            set prefix [string map {. /} [string range $here [string length $scope.] end]]/
+            set below [string range $here [string length $scope.] end]
+            set instance [$block findInst [lindex [split $below .] 0]]
+
+            # A hardened block's nets are its own, and its own run counts them.
+            if {$instance ne "NULL" && [[$instance getMaster] isBlock]} {
+              continue
+            }
+
+            set prefix [string map {. /} $below]/
           } else {
             continue
           }
