@@ -219,7 +219,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-tile signoff-top; runs=$$?; \
 	$(MAKE) --no-print-directory own-checks; checks=$$?; \
 	$(MAKE) --no-print-directory ir-table; table=$$?; \
-	test $$runs = 0 && test $$checks = 0 && test $$table = 0
+	$(MAKE) --no-print-directory views; views=$$?; \
+	test $$runs = 0 && test $$checks = 0 && test $$table = 0 && test $$views = 0
 
 signoff-tile: tile-final
 	signoff run signoff/pfp_tile.toml
@@ -231,3 +232,6 @@ signoff-top: top-final signoff-tile
 include checks/own_checks.mk
 include checks/flat_timing.mk
 include checks/ir.mk
+
+# HAND-OFF VIEWS
+include flow/common/views.mk

@@ -107,21 +107,27 @@ The north edge follows the waveform sequencer's pin order. From west to east
 it holds these groups, and every bus within a group runs in index order from
 bit 0:
 
-#. ``clk_core``, ``rst_core_n``
-#. ``cmd_valid``, ``cmd_ready``, ``cmd_data``
-#. ``corr_valid``, ``corr_ready``, ``corr_data``
 #. ``clk_rd``, ``rst_rd_n``
-#. ``snap_rd_en``, ``snap_release``, ``snap_addr``, ``snap_rd_valid``,
-   ``snap_avail``, ``snap_x``, ``snap_z``
+#. ``snap_rd_en``, ``snap_addr``, ``snap_release``, ``snap_rd_valid``,
+   ``snap_avail``, ``snap_x``
+#. ``cmd_valid``, ``cmd_ready``, ``cmd_data``
+#. ``clk_core``, ``rst_core_n``
+#. ``corr_valid``, ``corr_ready``, ``corr_data``
+#. ``snap_z``
 
 Since ``corr_data`` is qubit-major, each qubit's four correction bits are
-adjacent on the edge, with qubit 0 at the west end.
+adjacent on the edge, with qubit 0 at the west end. The snapshot's x and z
+words stand at the two ends of the edge, above their macros.
 
 The west edge holds, from north to south, ``clk_reg``, ``rst_reg_n``,
 ``reg_req``, ``reg_we``, ``reg_ack``, ``reg_addr``, ``reg_wdata`` and
 ``reg_rdata``, beside the tableau head. The south edge holds, from west to
-east, ``test_mode``, ``scan_en``, ``clk_scan0`` to ``clk_scan3``, ``scan_in``
-and ``scan_out``.
+east, the chains of tiles 6, 4, 2 and 0 (``scan_in`` and ``scan_out``), then
+``test_mode``, ``scan_en``, ``clk_scan0`` to ``clk_scan3`` and the top chains
+32 to 38, then the chains of tiles 1, 3, 5 and 7. Tile ``t`` has chains ``4t``
+to ``4t+3``, and each chain's two bits stand side by side in chain order. The
+chains of each column stand on its side of the spine, the southmost pair
+outermost.
 
 
 Open items

@@ -1,5 +1,18 @@
+# SETTINGS
+# The top's rules for its tile pass TILE_*, and the hand-off views of either
+# level pass ABSTRACT_*.
+proc setting {name} {
+  foreach prefix {ABSTRACT TILE} {
+    if {[info exists ::env(${prefix}_$name)]} {
+      return $::env(${prefix}_$name)
+    }
+  }
+
+  return ""
+}
+
 set corner $::env(ABSTRACT_CORNER)
-set views $::env(TILE_VIEWS)
+set views [setting VIEWS]
 set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $views
 
@@ -17,32 +30,39 @@ foreach library $libraries {
   read_liberty $library
 }
 
+# The macros' views for this corner, at the top
+foreach library [setting LIBRARIES] {
+  read_liberty $library
+}
+
 # DATABASE
-read_db $::env(TILE_DATABASE)
+read_db [setting DATABASE]
+set design [[ord::get_db_block] getName]
 
 # PARASITICS
-# A routed tile is read with its extracted parasitics and its built clock
+# A routed block is read with its extracted parasitics and its built clock
 # tree, before the constraints, so that the port delays count from the
-# tree's mean arrival. A placed tile gets wire estimates and ideal clocks.
+# tree's mean arrival. A placed block gets wire estimates and ideal clocks.
 source $platform/setRC.tcl
-set routed [expr {[info exists ::env(TILE_SPEF)] && $::env(TILE_SPEF) ne ""}]
+set spef [setting SPEF]
+set routed [expr {$spef ne ""}]
 
 if {$routed} {
-  read_spef $::env(TILE_SPEF)
+  read_spef $spef
   set ::clock_tree_built 1
 }
 
 # CONSTRAINTS
-# The tile's functional SDC is read without set_driving_cell, because
+# The functional SDC is read without set_driving_cell, because
 # write_timing_model would count the driving cell into every arc. Its input
 # delays are left out too, since the model does not use them and the input
 # checks below set their own.
-set source [open $::env(TILE_SDC)]
+set source [open [setting SDC]]
 set text [string map [list "\\\n" " "] [read $source]]
 close $source
 set lines [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*(set_driving_cell|set_input_delay)\s}]
 
-set stripped $views/pfp_tile_$corner.sdc
+set stripped $views/${design}_$corner.sdc
 set target [open $stripped w]
 puts $target [join $lines "\n"]
 close $target
@@ -57,7 +77,7 @@ if {$routed} {
 # INSERTION DELAY
 # The top balances its tree against the mean clock arrival at the tile's
 # registers, which the model does not state.
-set latency [open $views/pfp_tile_${corner}_latency.txt w]
+set latency [open $views/${design}_${corner}_latency.txt w]
 puts $latency [format "%.1f" [mean_clock_arrival clk_core]]
 close $latency
 
@@ -68,55 +88,102 @@ set_clock_latency -source 0 [all_clocks]
 # Each corner is written in a session of its own. With several corners
 # loaded, write_timing_model gives the fast view the slow clock-to-output,
 # which hides hold misses at the top.
-write_timing_model -library_name pfp_tile_$corner -cell_name pfp_tile $views/pfp_tile_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+set source [open $views/${design}_$corner.lib]
+set model [split [read $source] "\n"]
+close $source
 
 # INPUT CHECKS
 # write_timing_model leaves out the timing derates and takes each input at
-# an ideal slew, so its setup and hold checks read about 60 ps less than
-# the tile's own paths behind a row input at the top (flat timing of
-# top-route-9, where that input had 270 ps of slew). Each input's checks are
+# an ideal slew, so its setup and hold checks read tens of ps less than
+# the tile's own paths behind a slow row input at the top. Each input's checks are
 # measured again here with the derates on, from an input delay of zero at
 # the clock port and without uncertainty, since the top adds its own. They
 # are written as tables over the input's slew, whose last point is the
-# slew limit that the view sets on the input.
-set slews {0 80 160 240 320}
-set period [get_property [get_clocks clk_core] period]
+# slew limit that the view sets on the input. Each input is timed against
+# the one clock that the model relates its checks to.
+set clock_ports {}
+
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_ports [get_full_name $source] $clock
+  }
+}
+
+set related {}
+set pin ""
+
+foreach line $model {
+  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  regexp {related_pin : "([^"]+)";} $line -> clock_pin
+
+  if {[regexp {timing_type : (setup|hold)_rising;} $line]} {
+    dict set related $pin $clock_pin 1
+  }
+}
+
 set inputs [all_inputs -no_clocks]
-set_input_delay 0 -clock clk_core $inputs
-unset_clock_uncertainty -setup -hold [get_clocks clk_core]
+set groups {}
+
+foreach port $inputs {
+  set name [get_full_name $port]
+
+  if {![dict exists $related $name]} {
+    continue
+  }
+
+  set clock_pins [dict keys [dict get $related $name]]
+
+  if {[llength $clock_pins] != 1 || ![dict exists $clock_ports [lindex $clock_pins 0]]} {
+    error "Input $name of $design has checks against {$clock_pins} in the view, not against one clock."
+  }
+
+  dict lappend groups [dict get $clock_ports [lindex $clock_pins 0]] $port
+}
+
+set slews {0 80 160 240 320}
+unset_clock_uncertainty -setup -hold [all_clocks]
+
+dict for {clock ports} $groups {
+  set_input_delay 0 -clock $clock $ports
+}
+
 set checks {}
 
 foreach slew $slews {
   set_input_transition $slew $inputs
 
-  foreach port $inputs {
-    set name [get_full_name $port]
+  dict for {clock ports} $groups {
+    set period [get_property $clock period]
 
-    foreach edge {rise fall} {
-      set setup [get_property $port slack_max_$edge]
-      set hold [get_property $port slack_min_$edge]
+    foreach port $ports {
+      set name [get_full_name $port]
 
-      # Setup is the period less the slack, and hold the negative slack.
-      if {[string is double -strict $setup] && abs($setup) < 1e6} {
-        dict lappend checks "$name setup $edge" [format %.3f [expr {$period - $setup}]]
-      }
+      foreach edge {rise fall} {
+        set setup [get_property $port slack_max_$edge]
+        set hold [get_property $port slack_min_$edge]
 
-      if {[string is double -strict $hold] && abs($hold) < 1e6} {
-        dict lappend checks "$name hold $edge" [format %.3f [expr {-$hold}]]
+        # Setup is the period less the slack, and hold the negative slack.
+        if {[string is double -strict $setup] && abs($setup) < 1e6} {
+          dict lappend checks "$name setup $edge" [format %.3f [expr {$period - $setup}]]
+        }
+
+        if {[string is double -strict $hold] && abs($hold) < 1e6} {
+          dict lappend checks "$name hold $edge" [format %.3f [expr {-$hold}]]
+        }
       }
     }
   }
 }
 
 if {![dict size $checks]} {
-  error "No input of the tile has a timed path to a register."
+  error "No input of $design has a timed path to a register."
 }
 
 # OUTPUT ARCS
 # The model writer leaves the derates out of the output arcs too, and
-# sign-off derates no arc of a macro: hold from rdo_data[106] into the
-# gather register read 176.4 ps at FF through the view against 168.3 ps on
-# the tile's own derated path (flat timing of top-route-10). Each arc is
+# sign-off derates no arc of a macro, so hold out of the tile would read
+# several ps better through the view than on its own derated path. Each arc is
 # therefore scaled by the SDC's early derate in the fast view and by its
 # late derate in the slow view, which covers clock tree, register and wire
 # alike since cells and nets share one factor. A view holds one table for
@@ -133,16 +200,13 @@ foreach line $lines {
 foreach side {early late} {
   if {![dict exists $derates $side cell] || ![dict exists $derates $side net]
       || [dict get $derates $side cell] != [dict get $derates $side net]} {
-    error "The tile SDC needs one $side derate for cells and nets alike, found {$derates}."
+    error "The SDC of $design needs one $side derate for cells and nets alike, found {$derates}."
   }
 }
 
 set arc_scale [dict get {slow {late cell} typical {} fast {early cell}} $corner]
 set arc_scale [expr {[llength $arc_scale] ? [dict get $derates {*}$arc_scale] : 1.0}]
 
-set source [open $views/pfp_tile_$corner.lib]
-set lines [split [read $source] "\n"]
-close $source
 set patched {}
 set pin ""
 set check ""
@@ -151,7 +215,7 @@ set arc ""
 set replaced 0
 set scaled 0
 
-foreach line $lines {
+foreach line $model {
   regexp {^\s*} $line indent
 
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
@@ -198,7 +262,7 @@ foreach line $lines {
 
   lappend patched $line
 
-  if {[regexp {^\s*direction : input;} $line] && $pin ne "clk"} {
+  if {[regexp {^\s*direction : input;} $line] && ![dict exists $clock_ports $pin]} {
     lappend patched "${indent}max_transition : [lindex $slews end];"
   }
 }
@@ -211,11 +275,11 @@ if {!$scaled} {
   error "No output arc of the written view was found to scale."
 }
 
-set target [open $views/pfp_tile_$corner.lib w]
+set target [open $views/${design}_$corner.lib w]
 puts -nonewline $target [join $patched "\n"]
 close $target
 puts "View: $replaced input checks timed over slews of [join $slews {, }] ps, $scaled output delay tables scaled by $arc_scale"
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/pfp_tile.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
