@@ -440,7 +440,6 @@ module pfp_top_tb;
   logic [63:0] snap_latest_z [64];
   bit snap_latest_valid = 1'b0;
   bit snap_discarded = 1'b0;
-  real discard_time = 0.0;
   bit release_pending_new = 1'b0;
   logic [63:0] snap_reference_x [64];
   logic [63:0] snap_reference_z [64];
@@ -471,7 +470,6 @@ module pfp_top_tb;
     if (snap_latest_valid) begin
       snap_discarded = 1'b1;
     end
-    discard_time = $realtime;
   endfunction
 
   // Rows of a layer as one run used them, from its acceptance t0 to the
@@ -914,6 +912,7 @@ module pfp_top_tb;
   bit rd_force_release = 1'b0;
   bit rd_drive_during_reset = 1'b0;
   bit release_sent = 1'b0;
+  int core_fall_edges = -1;  // clk_rd edges since rst_core_n fell, while a probe runs
 
   function automatic void reader_restart();
     read_index = 0;
@@ -938,7 +937,7 @@ module pfp_top_tb;
       fail("snap_avail rose with no finished batch");
     end else if (release_pending_new) begin
       fail("snap_avail rose again after a release with no new snapshot");
-    end else if (snap_discarded && $realtime > discard_time + 20.0) begin
+    end else if (snap_discarded) begin
       fail("snap_avail rose for a snapshot that a core reset discarded");
     end
     for (int s = 0; s < 64; s++) begin
@@ -964,6 +963,16 @@ module pfp_top_tb;
       snap_addr <= 6'(random_below(SHOTS));
       snap_release <= rd_drive_during_reset;
     end else begin
+      // core reset
+      if (core_fall_edges >= 0) core_fall_edges++;
+      if (!rst_core_n && snap_avail) fail("snap_avail high at an edge with rst_core_n low");
+      if (core_fall_edges > 0 && snap_avail && snap_rd_en) begin
+        fail($sformatf("a read at edge %0d after rst_core_n fell was taken", core_fall_edges));
+      end
+      if (core_fall_edges > 0 && snap_avail && snap_release) begin
+        fail($sformatf("a release at edge %0d after rst_core_n fell was taken", core_fall_edges));
+      end
+
       // avail after a release
       if (expect_avail_low && snap_avail) begin
         fail("snap_avail still high after the edge that took snap_release");
@@ -987,7 +996,12 @@ module pfp_top_tb;
           if (entry.publication == publications) shot_verified[entry.shot] = 1'b1;
         end
       end else if (snap_rd_valid) begin
-        fail("snap_rd_valid high with no read outstanding");
+        if (core_fall_edges > 0) begin
+          fail($sformatf("snap_rd_valid high at edge %0d after rst_core_n fell with no read outstanding",
+                         core_fall_edges));
+        end else begin
+          fail("snap_rd_valid high with no read outstanding");
+        end
       end
 
       // reads and release taken at this edge
@@ -2140,6 +2154,58 @@ module pfp_top_tb;
     check_counts("resets");
   endtask
 
+  // SNAPSHOT PORT THROUGH A CORE RESET
+  // A read is taken at the last clk_rd edge before rst_core_n falls, and a
+  // read or a release is tried at edge probe_edge after the fall and at the
+  // first edge after the reset. The task drives these pins between edges, and
+  // rd_side clears them after the edge that samples them.
+  task automatic snapshot_core_reset(int layer, real phase, int probe_edge, bit try_release);
+    string what;
+
+    what = $sformatf("core reset at %0.4f of the clk_rd period, %s at edge %0d",
+                     phase, try_release ? "release" : "read", probe_edge);
+
+    // one or two layers, so that each snapshot differs from the one before
+    push_command(plain_command(BATCH_START));
+    repeat (1 + probe_edge % 2) push_command(layer_command(layer));
+    push_command(plain_command(BATCH_END));
+    wait_commands(400, what);
+    wait_avail(1'b1, 400, what);
+
+    // read at the last edge before the fall
+    @(posedge clk_rd);
+    #(RD_PERIOD * 0.3);
+    snap_rd_en = 1'b1;
+    snap_addr = 6'(random_below(SHOTS));
+    @(posedge clk_rd);
+    #(RD_PERIOD * phase);
+    if (pending_reads.size() != 1) fail({what, ": the read before the fall was not taken"});
+
+    rst_core_n = 1'b0;
+    core_reset_models();
+    core_fall_edges = 0;
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(posedge clk_core);
+        #(core_period * 0.4);
+        rst_core_n = 1'b1;
+        if (try_release) snap_release = 1'b1;
+        else snap_rd_en = 1'b1;
+      end
+      begin
+        if (probe_edge > 1) begin
+          repeat (probe_edge - 1) @(posedge clk_rd);
+          #(RD_PERIOD * 0.3);
+        end
+        if (try_release) snap_release = 1'b1;
+        else snap_rd_en = 1'b1;
+      end
+    join
+    rd_cycles(4);
+    core_fall_edges = -1;
+    if (try_release) reg_check(STATUS_ADDRESS, 32'h0, 32'h0000_000F, {what, ": STATUS after the reset"});
+  endtask
+
   // TEST: MINIMUM-LENGTH RESETS IN EVERY CYCLE OF A CROSSING
   task automatic test_reset_sweep();
     int layer;
@@ -2243,6 +2309,19 @@ module pfp_top_tb;
       end
       wait_words(200, "full flag crossing");
     end
+
+    // snapshot port through a core reset, at eight phases of clk_rd
+    reader_mode = READER_OFF;
+    for (int phase = 0; phase < 8; phase++) begin
+      for (int probe_edge = 1; probe_edge <= 8; probe_edge++) begin
+        snapshot_core_reset(layer, (real'(phase) + 0.5) / 8.0, probe_edge, 1'b0);
+        snapshot_core_reset(layer, (real'(phase) + 0.5) / 8.0, probe_edge, 1'b1);
+      end
+    end
+    reader_mode = READER_NORMAL;
+    target = snapshots_read + 1;
+    run_batch('{layer}, "after the snapshot probes");
+    wait_snapshots(target, 1000, "after the snapshot probes");
 
     // all three resets together from a busy state
     for (int iteration = 0; iteration < 4; iteration++) begin
@@ -2386,7 +2465,7 @@ module pfp_top_tb;
       "snapshots": limit = 60000.0;
       "commands": limit = 70000.0;
       "resets": limit = 30000.0;
-      "reset_sweep": limit = 70000.0;
+      "reset_sweep": limit = 90000.0;
       "model": limit = 100000.0;
       "capture": limit = 40000.0;
       default: limit = 1000.0;
