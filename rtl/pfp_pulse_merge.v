@@ -234,16 +234,31 @@ module pfp_pulse_merge #(
     end
   end
 
-  always @(posedge clk) begin
-    if (load_a) begin
-      data_a <= next_word;
-    end
+  // Gated like the entries, so that the 512 flops stay off the free
+  // branch of the core tree.
+  wire clk_a;
+  wire clk_b;
+
+  pfp_clock_gate u_gate_a (
+    .clk     (clk),
+    .enable  (load_a),
+    .scan_en (scan_en),
+    .gclk    (clk_a)
+  );
+
+  pfp_clock_gate u_gate_b (
+    .clk     (clk),
+    .enable  (load_b),
+    .scan_en (scan_en),
+    .gclk    (clk_b)
+  );
+
+  always @(posedge clk_a) begin
+    data_a <= next_word;
   end
 
-  always @(posedge clk) begin
-    if (load_b) begin
-      data_b <= next_word;
-    end
+  always @(posedge clk_b) begin
+    data_b <= next_word;
   end
 
   assign corr_valid = shown_valid & rst_async_n;
