@@ -11,6 +11,41 @@ and test it. Ports, formats and reset behaviour are given in the interface
 specification, and sizes and budgets in the specification.
 
 
+Outline and layers
+==================
+
+==============  ======================  ==========  ==================
+Level           Die (um)                Area (um2)  Limit (um2)
+==============  ======================  ==========  ==================
+``pfp_tile``    49.14 x 122.85          6,036.8     6,100
+``pfp_top``     146.448 x 725.76        106,286.1   107,000
+==============  ======================  ==========  ==================
+
+The core of each level is inset by 1.08 um from its die. The block routes
+signals on M1 to M7 everywhere, and M8 and M9 hold its power straps over the
+whole die, so the chip routes nothing across the block. The abstract LEF
+blocks every layer that the block uses over its whole outline.
+
+
+Power and bumps
+===============
+
+The block is fed from bumps on a 50 um grid over its whole area, with VDD
+and VSS alternating, so each rail has one bump per 5,000 um2. Each bump is
+taken as a 16 um pad on the M9 straps of its rail. The bump positions that
+sign-off used are in ``signoff/pfp_top.bumps.toml``, which
+``flow/pfp_top/bumps.tcl`` generates from the floorplan. The chip's bump
+map must put a bump of the same rail within the same pad of each of these
+points, or the drop figures below do not hold.
+
+The static drop limit of 3% per rail at 1.25 times the higher load is shared
+between the levels: 0.4% for the tile and 2.0% for the top at 1.0 times the
+workload. The measured figures of both loads are in the specification,
+section Power. They are estimates, because the SRAMs are counted at 3.5 mW a
+tableau macro and 0.8 mW a snapshot macro, and their timing views are
+typical only.
+
+
 The tile as a hard macro
 ========================
 
@@ -59,11 +94,43 @@ Clocks, resets and host rules
   the test modes, since the clock multiplexers select the scan clocks.
 - ``test_mode`` is a static control. It is changed only while the scan and
   functional clocks at the block are stopped.
+- Each reset pin must stay low for at least eight cycles of its domain's
+  clock: 7.1 ns for ``rst_core_n``, 16 ns for ``rst_rd_n`` and 32 ns for
+  ``rst_reg_n``, with the clock running. The resets may be released in any
+  order, and each domain may be reset alone at any time. The interface
+  specification, section Resets, gives what each reset clears.
+- The snapshot port closes as soon as ``rst_core_n`` falls, since the
+  snapshot belongs to the core domain. The readout host sees ``snap_avail``
+  fall and may see it return only after the next batch end.
 - The hosts of the three ports must keep the rules of the interface
   specification. Two of them are easy to miss. The command host holds a
   command unchanged until it is accepted, and the register host drops
   ``reg_req`` while ``rst_reg_n`` is low. After a core reset the register
   host also loads again every tableau row that was not acknowledged before it.
+
+
+Port budgets
+============
+
+Each interface is timed against its own clock, with the external delays
+below counted from the mean clock arrival at the block's own registers of
+that domain. The neighbour's registers should therefore see the clock when
+the block's registers do, and the block's timing views give its insertion
+delay for that.
+
+==============  ===========  ========  =========
+Interface       Clock        Input     Output
+==============  ===========  ========  =========
+``cmd_``        ``clk_core`` 400 ps    400 ps
+``corr_``       ``clk_core`` 355 ps    355 ps
+``snap_``       ``clk_rd``   900 ps    1,000 ps
+``reg_``        ``clk_reg``  2,200 ps  2,200 ps
+==============  ===========  ========  =========
+
+Minimum external delays are 0 in the functional mode. ``corr_data`` leaves
+the block through a 2:1 multiplexer from two registers, not straight from a
+register, so its clock-to-output is one gate longer than that of the other
+outputs.
 
 
 Scan and test
@@ -84,6 +151,19 @@ Scan and test
   crossing.
 - In ``test_mode`` the reset synchronizers are bypassed, so ATPG controls each
   domain's reset from its pin.
+- ``scan_en`` changes only between the last shift edge and the capture pulse.
+  The block distributes it, and ``test_mode``, through buffered trees of
+  under 1 ns insertion delay.
+- The tester's timing is the same in both test modes: inputs change within
+  2 ns after the rising edge of their phase clock, and outputs are strobed
+  once, 2 ns before the next rising edge. A neighbouring block that captures
+  the block's outputs on the same scan clock edge instead must allow for the
+  outputs changing soon after that edge, since the block holds them only
+  until the strobe.
+- The chain description is ``scan/pfp_tile_chains.txt`` and
+  ``scan/pfp_top_chains.txt``. For each chain it gives the ports, the length,
+  the scan clock, the inversion from ``scan_in`` to ``scan_out`` and the flop
+  order, generated from the final databases.
 
 
 Pin orders
@@ -128,6 +208,78 @@ east, the chains of tiles 6, 4, 2 and 0 (``scan_in`` and ``scan_out``), then
 to ``4t+3``, and each chain's two bits stand side by side in chain order. The
 chains of each column stand on its side of the spine, the southmost pair
 outermost.
+
+
+Hand-off views
+==============
+
+``make views`` writes the views of both levels from their final databases,
+after the flow's final stage, into ``build/views/pfp_tile`` and
+``build/views/pfp_top``. The views are built and never committed.
+
+==================  ==========================================================
+File                Content
+==================  ==========================================================
+``NAME.gds``        final layout. The top's layout contains the tile's.
+``NAME.lef``        abstract with every pin, and each used layer blocked over
+                    the block
+``NAME_slow.lib``   functional timing model at SS, 0.63 V, 100 C
+``NAME_fast.lib``   functional timing model at FF, 0.77 V, 0 C
+``NAME.v``          scan-inserted netlist of the final database
+``NAME_slow.spef``  parasitics for SS
+``NAME_fast.spef``  parasitics for FF
+``NAME_func.sdc``   constraints of the functional mode, and likewise
+                    ``NAME_shift.sdc`` and ``NAME_capture.sdc``
+==================  ==========================================================
+
+The views are written as follows:
+
+- The timing models come from OpenSTA's model writer, one corner a session,
+  because with both corners loaded the fast model gets the slow
+  clock-to-output. The session reads the functional SDC without
+  ``set_driving_cell``, since the writer would count the driving cell into
+  every arc. Input checks are timed again with the derates on, as tables over
+  the input slew up to 320 ps, and the output arcs are scaled by the derate
+  of their corner, as described for the tile above. The tile's models are the
+  ones that the top was built and signed off against. The top's models are
+  written by the same script from the top's database, its parasitics and the
+  tile's models.
+- The models list ``VDD`` and ``VSS`` as plain inputs. In the top's models
+  the reset and ``scan_in`` inputs carry setup checks against ``clk_core``
+  that come from their maximum-delay bounds in the functional SDC, and
+  ``test_mode``, ``scan_en`` and the scan clocks have no arcs.
+- The parasitics come from sign-off's own extraction of the final database.
+  ASAP7 has a single set of RC rules, so both files hold the same values.
+- Each mode's SDC is the committed constraint file, read on the routed
+  database with its parasitics and both corners loaded, and written out
+  again. Every port budget then refers to the register whose clock arrival
+  is nearest the mean at both corners, so the file can be read without the
+  sign-off procedures. Clocks are propagated.
+
+Every view is read back before the target passes:
+
+=================  ===========================================================
+View               Check
+=================  ===========================================================
+netlist, SPEF      OpenSTA links the netlist against the cell libraries (at the
+                   top also the SRAM and tile models) and reads both
+                   parasitics files onto it without a warning. Each file must
+                   name the design.
+SDC                Each mode's file reads on the netlist without a warning and
+                   defines a clock.
+Liberty            OpenSTA reads both models without a warning. Their pins and
+                   directions equal the netlist's ports, their nominal
+                   conditions are those of their corner, and the mean
+                   clock-to-output of the fast model is at most 0.8 of the slow
+                   one. A fast model written with both corners loaded would
+                   read 0.905.
+LEF                OpenROAD reads it with the technology LEF. The macro is a
+                   block, its signal pins and directions equal the netlist's
+                   ports, and it has ``VDD`` and ``VSS`` pins.
+top pin order      The north and west edges of the top's LEF hold their pins
+                   in the order of section `Pin orders`_, and the south edge
+                   holds the test pins.
+=================  ===========================================================
 
 
 Open items

@@ -587,6 +587,25 @@ flops, and each other phase moves one pair, 7,054 flops. Each phase boundary
 is a hold check. The shift constraints time each boundary, and the
 shift simulation runs with the real stagger.
 
+``scan_en`` and ``test_mode`` reach about 6,000 pins. Each is a buffered
+tree built right after global placement, with one branch for each tap, bank
+pair and tile pair and one for the north band, and no buffer more than
+40 um from its farthest load. The trunk runs down the middle of the spine.
+The trees' buffers are kept from later repair, so the ECO has no slew of
+its own to mend on them. Both signals are static within a mode and are held
+by case analysis in the mode constraints. The tester changes ``scan_en``
+only between the last shift edge and the capture pulse, a whole scan period
+apart, against an insertion delay under 1 ns.
+
+The tester's timing at the ports is the same in both test modes. It changes
+every input, functional ports and resets included, within 2 ns after the
+rising edge of the port's phase clock, and it strobes every output once,
+2 ns before the next rising edge. An output thus has 8 ns to settle and
+only has to hold until that strobe, so its minimum and maximum external
+delays are both 2 ns. Inputs keep a minimum delay of 0. A neighbouring
+block that captures these outputs on the same scan clock edge needs its own
+hold budget, which the integration notes give.
+
 In capture, each pattern pulses one scan clock and holds the other three low.
 The four scan clock pins are driven separately, and pulsing them together
 would leave paths between them with only the 8 ps of hold uncertainty as
@@ -640,6 +659,29 @@ split.
 Each tableau macro counts 3.5 mW and each snapshot macro 0.8 mW. Figures that
 rest on these values, or on the typical-only SRAM views, are estimates and are
 marked as such wherever they are reported.
+
+Static drop in the grid scales with the current, so a drop at 1.25 times a
+load is 1.25 times the drop at 1.0 times (checked on the tile, 1.2497 and
+1.2502). ``checks/ir_table.py`` adds the levels at 1.25 times the higher load
+of each level. On ``top-route-15`` the higher load was the shift load for
+the tile (2.47 against 2.09 mW) and the workload for the top (92.1 against
+54.0 mW):
+
+=====  ====  ==========  =========  ===================
+Level  Rail  Workload    Shift      1.25 times higher
+=====  ====  ==========  =========  ===================
+tile   VDD   0.231%      0.055%     0.069%
+tile   VSS   0.221%      0.052%     0.065%
+top    VDD   1.731%      0.679%     2.164%
+top    VSS   1.850%      1.936%     2.313%
+sum    VDD   1.962%      0.734%     2.233%
+sum    VSS   2.071%      1.988%     2.378%
+=====  ====  ==========  =========  ===================
+
+The top's figures and the sums are estimates. Taking the worse of the two
+loads at each level instead of the higher gives at most 2.70%, so the 3%
+holds either way. The top's drop peaks at the west snapshot macro, about
+35 um from the nearest VSS bump (``runs/ir-1.rst``).
 
 
 Verification
