@@ -231,6 +231,7 @@ signoff-top: top-final signoff-tile
 # OWN CHECKS
 include checks/own_checks.mk
 include checks/flat_timing.mk
+include checks/capture.mk
 include checks/ir.mk
 
 # HAND-OFF VIEWS

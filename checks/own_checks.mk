@@ -24,7 +24,8 @@ SHIFT_VCD_SCOPES_pfp_top ?= shift_bench.dut
 # The floorplan checks hold the tile's utilization at placement, where the
 # core is sized, and the gaps between the tiles.
 own-checks: $(foreach level,$(CHECK_LEVELS),slvt-$(level) hold-$(level) shift-ir-$(level)) \
-  tile-check top-check flat-timing ci-xcheck shift-tile shift-top mutant-proofs
+  tile-check top-check flat-timing ci-xcheck shift-tile shift-top mutant-proofs \
+  capture-tile capture-top phase-hold
 
 # MUTANT PROOFS
 # The top's three bench survivors, each shown by a proof to change no port

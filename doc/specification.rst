@@ -613,6 +613,27 @@ margin (the second review, case 3). A path between two phases is still tested
 for stuck-at faults, because its launching flop is set by shift and only the
 capturing clock has to pulse. The rule costs patterns, not coverage.
 
+A capture simulation (``tests/capture``) runs the routed netlists of both
+levels with the shift simulation's delays at the fast corner. Each pattern
+loads random bits into every chain with the real stagger, drops
+``scan_en``, pulses one scan clock alone, raises ``scan_en`` and unloads the
+chains while the next pattern loads. The functional inputs hold fixed random
+values for each pattern. A flop that gets the edge must capture the value
+that its D, SE and SI pins had settled to before the edge, which is what the
+netlist gives without delays. Every other flop must keep its loaded bit and
+see no clock edge, and each clock gate must pass the pulse exactly when its
+settled enable is high. The SRAM models take their Liberty clock-to-output
+delay and random contents before each capture, so the checks of the flops
+behind them rest on those models. On ``top-route-15`` every capture passed,
+with all 34,091 flops checked after each pulse, and pulsing ``clk_scan1``
+together with ``clk_scan0`` failed with 4,130 errors.
+
+``checks/phase_hold.tcl`` reports the worst hold at each phase boundary from
+sign-off's own ``shift`` results. The boundaries form a star of the top
+against each pair, since no path runs between two pairs. On
+``top-route-15`` the tightest was pair 0 into the top at FF, +11.1 ps from
+``u_tile0/rdo_data[119]`` into the gather register.
+
 
 Power
 =====
