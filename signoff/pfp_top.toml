@@ -27,12 +27,15 @@ sdc = ["constraints/pfp_top/shift.sdc"]
 name = "capture"
 sdc = ["constraints/pfp_top/capture.sdc"]
 
-# In the test modes every port takes 20% of the 10 ns scan period outside
+# In the test modes every port takes 20% of the 10 ns scan period outside.
+# The tester changes inputs within 2 ns after the edge and strobes outputs
+# once, 2 ns before the next edge, so an output's external delay is 2 ns
+# both ways.
 [[timing.port]]
 name = "*"
 modes = ["shift", "capture"]
 input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+output_ns = [2.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
