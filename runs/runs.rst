@@ -39,6 +39,10 @@ run                        commit    stage reached  WNS (ps)   TNS     hold     
 ``top-route-13`` (o)       24f63f4   sign-off FAIL  +2.6       0       -4.3      0         0      4,546 um2
 ``top-route-14`` (p)       84170cd   sign-off FAIL  +5.2       0       -13.7     0         0      4,587 um2
 ``top-route-15`` (q)       78a0841   sign-off FAIL  -2.9       -5      -4.0      0         0      4,594 um2
+``function-3``             376a6b8   bench          n/a        n/a     n/a       n/a       n/a    n/a
+``top-rc-1`` (r)           fec2b71   estimate       -50.8      n/a     -12.2     n/a       n/a    n/a
+``ir-1`` (s)               777f883   IR table       n/a        n/a     n/a       n/a       n/a    n/a
+``top-route-16`` (t)       777f883   global route   -191.5     -83702  met (b)   0         n/a    n/a
 =========================  ========  =============  =========  ======  ========  ========  =====  ===========
 
 The top's cell area leaves out the 18 macros. (b) hold as repaired by the
@@ -97,3 +101,10 @@ slew pins).
 (q) the ECO with the tree stage's test clocks and a BUFx12f for nets of
 more than three loads, on ``top-route-14``'s routed database, by ``make
 signoff``; the scan enable net's slew is the wire's (40 pins).
+(r) the global-route estimate of ``top-route-15``'s routed top with the
+fitted layer capacitances, against its extraction (setup -52.3 ps, hold
+-22.4 ps).
+(s) both loads of ``top-route-15`` at both levels; the sums at 1.25 times
+the higher load are 2.233% VDD and 2.378% VSS (estimates).
+(t) stopped in detailed route; setup and its TNS as the repair after global
+route left them (23 endpoints, all tile inputs from taps 2 and 3).
