@@ -223,7 +223,16 @@ foreach port {scan_en test_mode} {
 
 # Repair may add buffers to a tree net but never removes or resizes a tree
 # buffer. The nets stay free, since the database refuses every connection
-# to a dont_touch net, antenna diodes and the ECO's buffers among them.
+# to a dont_touch net, antenna diodes and the ECO's buffers among them. The
+# buffers' supply pins are connected first, because the later global
+# connections pass over a dont_touch cell.
+global_connect
+
 foreach buffer $::tree_buffers {
+  foreach supply {VDD VSS} {
+    if {[[$buffer findITerm $supply] getNet] eq "NULL"} {
+      utl::error FLW 974 "Supply pin $supply of tree buffer [$buffer getName] is not connected."
+    }
+  }
   $buffer setDoNotTouch 1
 }

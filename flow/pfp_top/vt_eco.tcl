@@ -440,5 +440,29 @@ puts "ECO: [dict size $swaps] cells changed flavor"
 report_state "After"
 report_checks -path_delay min -scenes $fast -format full_clock_expanded
 
+# SUPPLY PINS
+# The global connections pass over dont_touch cells, so a test control
+# tree buffer whose supply pins were left open at placement is connected
+# here, with its dont_touch lifted for the connection only.
+set opened 0
+
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch]} {
+    continue
+  }
+
+  foreach supply {VDD VSS} {
+    set iterm [$inst findITerm $supply]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+      $inst setDoNotTouch 0
+      $iterm connect [$block findNet $supply]
+      $inst setDoNotTouch 1
+      incr opened
+    }
+  }
+}
+
+puts "Connected $opened open supply pins of dont_touch cells."
+
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
