@@ -217,9 +217,9 @@ $(PICTURES)/pfp_top_placed.png: $(TOP_RESULTS)/3_place.odb $(STAMPS)/tile_pictur
 .PHONY: signoff signoff-tile signoff-top
 signoff:
 	$(MAKE) --no-print-directory signoff-tile signoff-top; runs=$$?; \
-	$(MAKE) --no-print-directory own-checks; checks=$$?; \
+	$(MAKE) --no-print-directory -k own-checks; checks=$$?; \
 	$(MAKE) --no-print-directory ir-table; table=$$?; \
-	$(MAKE) --no-print-directory views; views=$$?; \
+	$(MAKE) --no-print-directory -k views; views=$$?; \
 	test $$runs = 0 && test $$checks = 0 && test $$table = 0 && test $$views = 0
 
 signoff-tile: tile-final

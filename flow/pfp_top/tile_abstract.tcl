@@ -134,8 +134,15 @@ foreach port $inputs {
 
   set clock_pins [dict keys [dict get $related $name]]
 
-  if {[llength $clock_pins] != 1 || ![dict exists $clock_ports [lindex $clock_pins 0]]} {
-    error "Input $name of $design has checks against {$clock_pins} in the view, not against one clock."
+  # An asynchronous input that reaches synchronizers on several clocks (the
+  # top's rst_core_n) keeps the model writer's own checks.
+  if {[llength $clock_pins] > 1} {
+    puts "Input $name keeps the model's checks against {$clock_pins}."
+    continue
+  }
+
+  if {![dict exists $clock_ports [lindex $clock_pins 0]]} {
+    error "Input $name of $design has checks against {$clock_pins} in the view, not against a clock port."
   }
 
   dict lappend groups [dict get $clock_ports [lindex $clock_pins 0]] $port
