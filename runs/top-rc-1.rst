@@ -165,3 +165,16 @@ Not checked
   ``set_wire_rc`` values serve only the estimates of nets that the repair
   after global route makes.
 - The hold path through the head's clock arrival was not traced further.
+
+Outcome
+-------
+
+``top-route-17`` was built with these values and margins (commit
+``1c301f2``). Its repair after global route mended 628 slew nets and left
+setup at -16.7 ps and hold at -20.0 ps in its own estimate. Extracted, the
+routed top reached its ECO with no slew violation and 289 nets within the
+ECO's 20% target, against 830 in ``top-route-15``, and the ECO added 594
+cells against 1,203. Setup and hold at the ECO's start read -48.3 and
+-43.1 ps, so the estimate was still about 30 ps optimistic on the row
+inputs of tile 7 and on the command port's hold paths, whose error lies in
+the clock arrivals rather than in the wires (``runs/top-route-17.rst``).
