@@ -43,6 +43,7 @@ run                        commit    stage reached  WNS (ps)   TNS     hold     
 ``top-rc-1`` (r)           fec2b71   estimate       -50.8      n/a     -12.2     n/a       n/a    n/a
 ``ir-1`` (s)               777f883   IR table       n/a        n/a     n/a       n/a       n/a    n/a
 ``top-route-16`` (t)       777f883   global route   -191.5     -83702  met (b)   0         n/a    n/a
+``top-route-17`` (u)       1c301f2   sign-off FAIL  -32.2      -160    -26.1     0         0      4,700 um2
 =========================  ========  =============  =========  ======  ========  ========  =====  ===========
 
 The top's cell area leaves out the 18 macros. (b) hold as repaired by the
@@ -108,3 +109,6 @@ fitted layer capacitances, against its extraction (setup -52.3 ps, hold
 the higher load are 2.233% VDD and 2.378% VSS (estimates).
 (t) stopped in detailed route; setup and its TNS as the repair after global
 route left them (23 endpoints, all tile inputs from taps 2 and 3).
+(u) ``make signoff`` from a fresh build folder, with the supply pins of the
+test control trees connected by the threshold stage of ``f26643e`` run
+again on the same ECO; 27 checks pass.

@@ -50,7 +50,12 @@ Sign-off
 - grid and ir: 548 supply pins of the scan enable and ``test_mode`` tree
   buffers on no net. The global connections pass over dont_touch cells,
   and the tree made its buffers dont_touch before the last global connect.
-  Fixed at placement and in the threshold stage (``f26643e``).
+  Fixed at placement and in the threshold stage (``f26643e``). That
+  threshold stage was run again on the same ECO in a copy of the build
+  folder (``Connected 548 open supply pins of dont_touch cells.``), and its
+  whole sign-off run passed grid and ir (1.739% VDD, 1.865% VSS)::
+
+    SIGNOFF FAIL pfp_top (not signed off): 27 passed; failed: clocks, electrical, record; open: slack
 - electrical: every slew, capacitance and fanout item passes; the check
   fails only because ``signoff/pending`` still listed it.
 - slack: setup -32.2 ps at SS in ``func`` on 12 row inputs of tile 7 from
