@@ -285,8 +285,11 @@ top pin order      The north and west edges of the top's LEF hold their pins
 Open items
 ==========
 
-- The tile and outline sizes in the specification are derived from the tile's
-  first synthesis. They hold until the tile's placement confirms them, and
-  the spine's width is set from the first top global route.
-- The IR figures rest on estimated macro power and on typical-only SRAM
-  views, so they are estimates until measured.
+- The top is not signed off. The latest build misses setup at SS into the
+  row inputs of tile 7 by 32.2 ps, hold at FF in the test modes from
+  ``cmd_valid`` by 26.1 ps, and the port skew of the command port's
+  registers (80.5 ps against 44.4 ps). The README and ``signoff/pending``
+  give the current figures.
+- The IR figures rest on the given SRAM powers and on typical-only SRAM
+  views, so they are estimates.
+- The top's timing views are written for the functional mode only.
