@@ -624,9 +624,10 @@ netlist gives without delays. Every other flop must keep its loaded bit and
 see no clock edge, and each clock gate must pass the pulse exactly when its
 settled enable is high. The SRAM models take their Liberty clock-to-output
 delay and random contents before each capture, so the checks of the flops
-behind them rest on those models. On ``top-route-15`` every capture passed,
-with all 34,091 flops checked after each pulse, and pulsing ``clk_scan1``
-together with ``clk_scan0`` failed with 4,130 errors.
+behind them rest on those models. On ``top-route-15`` and ``top-route-17``
+every capture passed, with all 34,094 flops checked after each pulse on
+``top-route-17``, and pulsing ``clk_scan1`` together with ``clk_scan0``
+failed with 4,130 errors on ``top-route-15``.
 
 ``checks/phase_hold.tcl`` reports the worst hold at each phase boundary from
 sign-off's own ``shift`` results. The boundaries form a star of the top
@@ -684,25 +685,25 @@ marked as such wherever they are reported.
 Static drop in the grid scales with the current, so a drop at 1.25 times a
 load is 1.25 times the drop at 1.0 times (checked on the tile, 1.2497 and
 1.2502). ``checks/ir_table.py`` adds the levels at 1.25 times the higher load
-of each level. On ``top-route-15`` the higher load was the shift load for
-the tile (2.47 against 2.09 mW) and the workload for the top (92.1 against
+of each level. On ``top-route-17`` the higher load was the shift load for
+the tile (2.51 against 2.09 mW) and the workload for the top (91.6 against
 54.0 mW):
 
 =====  ====  ==========  =========  ===================
 Level  Rail  Workload    Shift      1.25 times higher
 =====  ====  ==========  =========  ===================
-tile   VDD   0.231%      0.055%     0.069%
-tile   VSS   0.221%      0.052%     0.065%
-top    VDD   1.731%      0.679%     2.164%
-top    VSS   1.850%      1.936%     2.313%
-sum    VDD   1.962%      0.734%     2.233%
-sum    VSS   2.071%      1.988%     2.378%
+tile   VDD   0.231%      0.052%     0.065%
+tile   VSS   0.221%      0.051%     0.064%
+top    VDD   1.739%      0.679%     2.174%
+top    VSS   1.865%      1.950%     2.331%
+sum    VDD   1.970%      0.731%     2.239%
+sum    VSS   2.086%      2.001%     2.395%
 =====  ====  ==========  =========  ===================
 
 The top's figures and the sums are estimates. Taking the worse of the two
-loads at each level instead of the higher gives at most 2.70%, so the 3%
+loads at each level instead of the higher gives at most 2.714%, so the 3%
 holds either way. The top's drop peaks at the west snapshot macro, about
-35 um from the nearest VSS bump (``runs/ir-1.rst``).
+35 um from the nearest VSS bump (``runs/ir-1.rst`` for the method).
 
 
 Verification

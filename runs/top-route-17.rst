@@ -86,3 +86,25 @@ hold at sign-off, FF        -4.0 ps        -26.1 ps
 electrical (slew)           40 pins        0 pins
 synthesized cells           20,306         19,765
 ==========================  =============  =============
+
+Own checks, IR table and views
+------------------------------
+
+Run on the build with the threshold stage of ``f26643e``:
+
+- SLVT 2.44% (773 of 31,663 cells); hold cells 6.00% (3,839, 282.0 of
+  4,700.2 um2), 7.08% on ``top-route-15``.
+- Shift simulation ``SHIFT PASS: 39 chains, 35443 bits``; capture
+  simulation ``CAPTURE PASS`` for every scan clock alone, 34,094 flops
+  checked after each pulse; the tile's runs pass too.
+- Shift-load drop on the simulation's activity: tile 0.052% VDD, 0.051%
+  VSS; top 0.679% VDD, 1.950% VSS (estimate).
+- ``IR TABLE PASS: the levels add up to VDD 2.239%, VSS 2.395% at 1.25
+  times the higher load, against 3.0%`` (estimate).
+- Mutant proofs, four-state check and floorplan checks pass; ``make views``
+  passes with the top's LEF pin order as the integration notes give it.
+- Flat timing fails where sign-off does (setup -27.85 ps into tile 7 at SS,
+  hold -26.23 ps at FF in the test modes). The phase-boundary hold fails
+  because the top's least hold slack in shift, on the command port's input
+  path, bounds every boundary into the top; the worst boundary path seen
+  is +6.0 ps, ``u_tile1/rdo_data[84]`` into the gather register.

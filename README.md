@@ -12,114 +12,117 @@ snapshot SRAMs.
 
 <img src="runs/pictures/pfp_top_routed_small.png" alt="routed pfp_top" height="300"> <img src="runs/pictures/pfp_tile_routed_small.png" alt="routed pfp_tile" height="300">
 
-The routed top after its ECO and threshold stage (left, `top-route-15`, M7 to M9 hidden) and the routed tile (right).
+The routed top of `top-route-17` after its ECO and threshold stage (left, M7 to M9 hidden) and the routed tile (right).
 
 ## Status
 
 The design is **not signed off**. The tile passes its whole sign-off run
-(`SIGNOFF PASS`, again in the `make signoff` runs of `top-route-14` and
-`top-route-15` on the tile of `runs/tile-route-1.rst`). The top's whole
-run fails on every routed top so far. The best is `top-route-13`, which
-fails one check: hold misses by 4.3 ps at FF on one scan step (29 checks
-pass). `make signoff` from a fresh build folder at commit `78a0841`
-(`top-route-15`: the tile's stages current by their stamps, its views
-written again with the derates on their output arcs, the top rebuilt from
-synthesis) ends `SIGNOFF FAIL` with 29 checks passed and two failed:
-electrical (40 scan enable pins at up to 0.3915 ns against 0.32, one net
-of 52 loads over 111 um) and slack (setup -2.9 ps at SS on four
-`corr_ready` paths, output hold -4.0 ps at FF on `snap_z` in the test
-modes). The ECO at the last commit splits such a net into groups with a
-buffer each; it has not been routed or signed off. The misses are listed
-below and in `signoff/pending`. The RTL is frozen at commit `c8b990b`;
-the later changes (a simulation-only assertion in the tile and a head
-flop on each tile chain at the top) are described in the specification
-under RTL freeze.
+(`SIGNOFF PASS pfp_tile: 28 passed`, in the `make signoff` runs of
+`top-route-16` and `top-route-17` on the tile of `runs/tile-route-1.rst`,
+with the die area goal of the lock). The top does not.
 
-Tile figures come from the sign-off run of commit `a27b0bb` on the tile
-built at commit `8afb75c`, with the same figures as `runs/tile-route-1.rst`.
-Top figures come from the whole sign-off run of `runs/top-route-15.rst`
-(`make signoff` at commit `78a0841`) and the project's own checks on the
-same build, except where a row names `top-route-13`. Function figures
-come from the sign-off function checks of both levels. A clean clone of commit `326d696` passed `make ci`
-with an empty home folder in 14 minutes.
+`make signoff` from a fresh build folder at commit `1c301f2`
+(`top-route-17`, `runs/top-route-17.rst`), with the supply pins of the test
+control trees connected by the threshold stage of commit `f26643e`, ends
+`SIGNOFF FAIL` with 27 checks passed (drc, lvs, routing, grid, ir, equiv,
+rtl, crossings, gatesim, mutants, coverage among them). It misses setup by
+32.2 ps at SS into the row inputs of tile 7, hold by 26.1 ps at FF in the
+test modes from `cmd_valid`, and the port skew of 29 command-port
+registers (80.5 ps against 44.4 ps); electrical failed only on a stale
+pending row, and record on the figures that had moved. With the pending
+rows renewed, its run with `--record` reads `SIGNOFF OPEN pfp_top: 28
+passed; open: slack, clocks`. The
+best top so far remains `top-route-15` (`make signoff` at `78a0841`: setup
+-2.9 ps, output hold -4.0 ps, 40 slew pins). Each miss is in
+`signoff/pending`.
+
+Top figures below come from the sign-off run of `top-route-17` with that
+threshold stage (build folder of commit `f26643e`) and the project's own
+checks on the same build, except where a row names another run. Tile
+figures come from `runs/tile-route-1.rst` and the tile's sign-off run in
+`top-route-17`. A clean clone of commit `0716e5e` passed `make ci` with an
+empty home folder in 12 minutes.
 
 | target (specification) | measured | run |
 |---|---|---|
 | one layer per 32 cycles | `layer_cycles` 32 | bench, sustained run |
 | first correction word within 11 core cycles | `first_word_latency` 7 | bench, sustained run |
 | tile about 21,000 cells | 20,516 synthesized, 19,464 logic cells routed | `tile-route-1` |
-| top about 10,000 own cells | 20,306 synthesized cells with the 18 macros | `top-route-6` (open) |
+| top about 20,300 own cells | 19,765 synthesized cells with the 18 macros; 174,377 cells over both levels | `top-route-17` |
+| tile die at most 6,100 um2 | 6,036.8 um2 (49.14 x 122.85 um) | tile sign-off, `top-route-17` |
+| top die at most 107,000 um2 | 106,286.1 um2 (146.448 x 725.76 um) | sign-off goals, `top-route-17` |
 | 888.8 ps at SS, tile, every mode | setup +33.4 ps, hold +8.4 ps at FF | `tile-route-1` |
-| 888.8 ps at SS, top | setup -2.9 ps at SS on four `corr_ready` paths, hold +5.1 ps at FF in `func` and -4.0 ps at FF on `snap_z` outputs in the test modes, through the tile's views; flat across the hierarchy every crossing passes (setup +9.5 ps into tile 7 at SS, hold +4.7 ps at FF out of tile 3), and the flat session fails only on the same port paths; best database `top-route-13`: setup +2.6 ps, hold -4.3 ps on one scan step | `top-route-15` (open) |
+| 888.8 ps at SS, top | setup -32.2 ps at SS on 12 row inputs of tile 7; hold +0.6 ps at FF in `func`, -26.1 ps at FF in the test modes from `cmd_valid`; best database `top-route-15`: setup -2.9 ps, hold -4.0 ps | `top-route-17` (open) |
 | tile utilization 54% | 53.7% placed, 58.2% routed with the tree and hold buffers | `tile-place-1`, `tile-route-1` |
 | gaps between tiles at most 10 um | 4.06 um | `top-check` on the placed top |
-| SLVT at most 28% of cells | tile 0.42%; top 2.39% (777 of 32,536 cells) | `checks/slvt_share.tcl` on `top-route-15` |
-| static IR, tile share 0.4% | 0.231% VDD, 0.221% VSS (workload); shift 0.035% (estimate) | `tile-route-1`, `checks/shift_ir.tcl` |
-| static IR, top share 2.0% | workload 1.73% VDD, 1.85% VSS; shift load 0.62% VDD, 1.74% VSS; estimates | sign-off `ir`, `checks/shift_ir.tcl` on `top-route-15` |
-| hold buffers under 8% of cell area | tile 3.81%; top 7.08% (4,441 hold cells, 325.2 of 4,594.0 um2) | `checks/hold_buffer_area.tcl` on `top-route-15` |
-| coverage 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
-| mutants caught | tile 30 of 30; top 3 survivors, within the bars | sign-off mutants |
-| shift with the real stagger, every chain | routed tile 4 chains, 3,597 bits; routed top 39 chains, 35,446 bits | `tests/shift/run.sh` on `top-route-15` |
+| SLVT at most 28% of cells | tile 0.42%; top 2.44% (773 of 31,663 cells), `top-route-17` | `checks/slvt_share.tcl` |
+| static IR, tile share 0.4% | 0.231% VDD, 0.221% VSS (workload) | `tile-route-1` |
+| static IR, top share 2.0% | workload 1.739% VDD, 1.865% VSS (estimate) | sign-off `ir`, `top-route-17` |
+| static IR, both loads at 1.25 times, levels added, 3% | 2.239% VDD, 2.395% VSS (tile at its shift load, top at its workload; estimates); shift load alone: tile 0.052%/0.051%, top 0.679%/1.950% | `checks/ir_table.py`, `checks/shift_ir.tcl` on `top-route-17` |
+| hold buffers under 8% of cell area | tile 3.81%; top 6.00% (3,839 hold cells, 282.0 of 4,700.2 um2; 7.08% on `top-route-15`), `top-route-17` | `checks/hold_buffer_area.tcl` |
+| power | 91.6 mW at TT on the workload (estimate, SRAMs at the given powers) | sign-off `power`, `top-route-17` |
+| coverage 90% of lines and branches | 100% of lines and 99.5% of branches at the top | sign-off coverage, `top-route-17` |
+| mutants caught | tile 30 of 30; top 29 of 30, the three survivors proved equivalent at the ports | sign-off mutants, `tests/mutants` |
+| shift with the real stagger, every chain | routed tile 4 chains, 3,597 bits; routed top 39 chains, 35,443 bits | `tests/shift/run.sh` on `top-route-17` |
+| capture, one clock a pattern | every scan clock alone, 34,094 flops checked after each pulse at the top and 3,527 in the tile | `tests/capture/run.sh` on `top-route-17` |
 
 What is closed:
 
 - Specification, interface, integration notes and the review table (`doc/`).
 - Reference model with the twirl statistics (`model/`).
-- RTL of both levels, frozen at `c8b990b`.
+- RTL of both levels. Two changes since the freeze at `c8b990b` have
+  reasons on record: the correction output stage with two gated output
+  registers that take turns, so that `corr_ready` reaches only a select
+  and two valid flags (a -2.9 ps setup miss on `top-route-15`), and a copy
+  of the core reset on `clk_rd` that closes the snapshot port at once
+  (`runs/function-3.rst`).
 - Self-checking top testbench of nine runs and a tile bench of four runs,
-  written from the specification; coverage 100% at both levels.
-- The tile: routed, GDS, hand-off views (`make tile-views`: LEF, Liberty at
-  SS, TT and FF written one corner a session, netlist, SPEF, SDC, GDS), and
-  `SIGNOFF PASS` in `func`, `shift` and `capture`.
-- The top's hold in the test modes: the tree's repair reads the scan clocks
-  beside the functional ones, and each tile chain starts in a head flop on
-  its pair's clock. Shift and capture meet setup and hold at SS, and the
-  shift simulation of the routed top passes.
-- The own checks (`make own-checks`): SLVT share, hold-buffer area,
-  shift-load drop, flat timing, tile utilization, tile gaps, the four-state
-  reset check and the shift simulation, each seen to fail once on a bad
-  input.
+  written from the specification; coverage 100% at both levels. The reset
+  sweep tries a snapshot read and release at each `clk_rd` edge of a core
+  reset.
+- The three mutant survivors at the top are proved equivalent at the ports
+  under the protocol (`tests/mutants`, SymbiYosys).
+- The tile: routed, GDS and `SIGNOFF PASS` in `func`, `shift` and
+  `capture`, again in `top-route-16` with the die area goal.
+- Hand-off views of both levels (`make views`): GDS, LEF, Liberty at SS and
+  FF written one corner a session, netlist, SPEF per corner, SDC per mode,
+  each read back, and the top's LEF pin order checked against the
+  integration notes.
+- Test control: `scan_en` and `test_mode` are buffered trees from placement,
+  no buffer more than 40 um from its farthest load. The tester's timing of
+  the test modes is stated in the specification and the constraints.
+- The flow's global route repair on layer capacitances fitted to sign-off's
+  extraction (`runs/top-rc-1.rst`).
+- The own checks (`make own-checks`), each seen to fail once on a bad
+  input. On `top-route-17` these pass: SLVT share, hold-buffer area,
+  shift-load drop on the shift simulation's activity, tile utilization,
+  tile gaps, the four-state reset check, the shift and capture simulations
+  and the mutant proofs, and so do the IR table of both loads
+  (`make ir-table`) and the views (`make views`). Flat timing and the
+  phase-boundary hold fail on the same paths as sign-off.
 - Chain descriptions in `scan/` (`make chains`): no chain crosses a phase,
   so no lockup latch is placed.
-- The tile's Liberty views (`make tile-views`): OpenSTA's model writer
-  leaves out the derates and takes an ideal input slew, so each input's
-  setup and hold are timed again and written as tables over the input
-  slew, with the top's 320 ps limit on every input (`top-route-10`). On
-  the same top the new views read what flat timing reads (-67.2 ps against
-  -62.0 ps into tile 7, where the old views read +5.4 ps).
-- The top's hold-buffer share: 7.08% on `top-route-15` (6.28% on
-  `top-route-13`), with the ECO's hold margin at 2 ps.
-- Flat timing across the hierarchy: every path across the tile boundary
-  passes in every mode and corner on `top-route-15`. The tiles' views now
-  carry the derates on their output arcs too, and the flat session's port
-  budgets count from the top's own registers, as at sign-off (each
-  reference register within 0.25 ps of sign-off's), so the flat session
-  fails only where sign-off does.
-- Clock crossings (listed for the top), routing, DRC, LVS, clock slew, the
-  static drop (with the snapshot macros' own M5 straps and a strap pair at
-  each far row end), mutants and coverage pass on the routed top
-  (`top-route-15`).
+- The lock's limits, copied into `signoff/` (`signoff lock` passes).
 
 What is open:
 
-- The top's whole sign-off run. On `top-route-15` (`make signoff`) it
-  fails electrical, because one scan enable net of taps 2 and 3 (52 loads
-  in one column over 111 um) reaches 0.3915 ns behind the ECO's single
-  halfway buffer, and slack, by 2.9 ps of setup on `corr_ready` paths and
-  4.0 ps of output hold on `snap_z` in the test modes. The ECO at the last
-  commit splits such a net into groups of at most 40 um with a buffer
-  each; it has not been routed or signed off. The best database,
-  `top-route-13`, fails hold by 4.3 ps on one scan step behind the ECO's
-  clock buffer for a far register; the ECO now adds hold buffers on such a
-  register's data pins.
-- The ECO repeats the tree stage's test clocks, since the SDC that the
-  flow writes after the tree holds stale port budget references; the two
-  copies are to become one file at the next rebuild from the tree stage.
-- The top's own cell count is twice the specification's estimate.
-- Three mutant survivors at the top (`runs/function-2.rst`). A fresh
-  reading found no check at the ports that the specification supports
-  and that could catch them, and the bench may not reach inside the
-  design; they stay listed.
+- The top's whole sign-off run (`top-route-17`): setup -32.2 ps at SS into
+  tile 7's row inputs, where the last repeater before the pin drives 96 ps
+  of wire; hold -26.1 ps at FF in the test modes from `cmd_valid` into the
+  sequencer, a path that the ECO's hold repair could not take past
+  -15.7 ps while keeping its setup margin; the port skew of the command
+  port's registers, which the tree stage hangs toward the mean and which
+  came out 80.5 ps late; and the record of the figures. The routed top now
+  reaches its ECO with no slew violation and half the added cells of
+  `top-route-15`, but setup and hold are still 48 and 43 ps from the bars
+  there, against the target of about 15 ps.
+- The tree stage's edits are not pruned, the test-mode trees are balanced
+  at SS only, the ECO still routes every net again, and the tile's
+  placement items (west strip, chain order) are not done. These are listed
+  below under known weaknesses.
+- The tap control registers of the southern pairs depend on the depth of
+  the free register tree: 256 more ungated flops cost a level and 190 ps
+  of setup in `top-route-16`.
 
 `signoff/pending` lists the open items with their figures.
 
@@ -127,24 +130,30 @@ Known weaknesses, found by reading the results and the RTL, not yet acted on:
 
 - The tile's placement leaves a strip 3 to 9 um wide along its west edge
   empty, because the placer pulls cells toward the pin edge.
-- At the top, the slot muxes and head registers of the right-hand bank pairs
-  drift into the spine, since no region holds them in their channel.
+- At the top, the slot muxes and head registers of the bank pairs sit in the
+  spine beside their pairs, not in the channels between the banks, since no
+  region holds them there.
 - In the test modes the register and readout trees are balanced against
-  the core tree at SS only; at FF the register tree arrives about 150 ps
-  earlier, and the paths between them take about 1,100 hold cells.
+  the core tree at SS only. At FF they arrive earlier, the paths between
+  them take about 1,100 hold cells, and the mean arrival of `clk_scan0`
+  that the test-mode port budgets count from moves early by about 6 ps,
+  which is the hold miss that the ECO could not repair on the command
+  port's path into `u_sequencer.lookahead_layer` in `top-route-15`.
 - The tile's chain order ignores where the scan ports are, so chain-end wires
   can reach about 60 um.
 - The test clock muxes are plain logic (ASAP7 has no clock mux cell), so the
   clock trees pass through AO21 gates.
-- The ECO stage routes every net again, because the router does not keep
-  the wires of untouched nets, so its own repairs are judged only after the
-  new routes; the threshold stage after it can only swap flavors.
-- The ECO stage reads the SDC that the flow wrote, whose port budgets
-  count from the reference registers of the tree stage.
-- For up to six `clk_rd` edges after `rst_core_n` falls, the snapshot port
-  still takes reads and a release of the discarded snapshot, until the cleared
-  full flag has crossed. A `reg_req` still high when `rst_reg_n` ends is taken
-  as a new request, so the host must drop it during that reset.
+- The ECO stage routes every net again. Routing only the nets that it
+  changed was tried twice on `top-route-15`'s ECO, with the other wires
+  kept and with their guides removed as well; the router read the kept
+  wires as obstacles and reached 485,000 and 683,000 violations in its
+  first pass, and both trials were stopped.
+- The tree stage's per-register edits (SRAM, tile and register moves, gate
+  balance, own clock buffers) have not been pruned. A register given a
+  clock buffer of its own can be driven over up to 200 um of wire, which
+  the stage's estimate undercounts (`runs/top-route-16.rst`).
+- A `reg_req` still high when `rst_reg_n` ends is taken as a new request, so
+  the host must drop it during that reset.
 - Mutant 91 of the tile is caught only by the tile bench, which does not
   count at a release.
 
@@ -153,7 +162,8 @@ Known weaknesses, found by reading the results and the RTL, not yet acted on:
 The project needs the machine's `signoff` command, which is its sign-off: only
 `SIGNOFF PASS` from it counts as signed off. It also uses OpenROAD-flow-scripts
 (`$FLOW_HOME`), OpenROAD, Yosys, Verilator, Icarus Verilog 13, KLayout,
-ImageMagick (`magick`, for the small pictures) and Python 3 with pytest.
+SymbiYosys with Yices (the mutant proofs), ImageMagick (`magick`, for the
+small pictures) and Python 3 with pytest and NumPy (the IR map).
 
 ## Use
 
@@ -166,8 +176,10 @@ ImageMagick (`magick`, for the small pictures) and Python 3 with pytest.
 | `make top-eco` | the ECO on the routed top: extraction, chain ends, slew, clock gate balance, setup and hold repair, routing by the flow's stage, in the flow variant `eco` |
 | `make top-final` | after the ECO, sign-off's parasitics of the ECO's final top (`--only parasitics -D final=eco`) and the threshold stage on them, in the flow variant `vt`, whose final stage and GDS are the top's |
 | `make tile-check top-check top-ir top-bumps` | floorplan checks, the first IR estimate and the bump feed points |
-| `make own-checks` | the project's own checks on the final databases |
-| `make signoff` | both levels to GDS, both whole sign-off runs and the own checks (hours, outside CI) |
+| `make own-checks` | the project's own checks on the final databases, with the shift and capture simulations and the mutant proofs |
+| `make ir-table ir-map` | static drop of both loads at both levels against 3% per rail, and the map of the top's drop |
+| `make views` | hand-off views of both levels in `build/views/`, each read back |
+| `make signoff` | both levels to GDS, both whole sign-off runs, the own checks, the IR table and the views (hours, outside CI) |
 | `make tile-picture top-picture` | layout pictures in `runs/pictures/` |
 
 Build results go to `build/`, which is not part of the repository. Each stage
@@ -181,8 +193,8 @@ restarts only when the content of its inputs changes.
 | `sim/` | simulation models of the two SRAM macros |
 | `tb/` | top-level testbench and the tile bench |
 | `model/` | Python reference model, twirl statistics, vector generator |
-| `tests/` | model vectors (`cases/`), four-state check (`xcheck/`), shift simulation (`shift/`), planted faults (`faults/`) |
-| `checks/` | own checks: SLVT share, hold-buffer area, shift-load drop, flat timing |
+| `tests/` | model vectors (`cases/`), four-state check (`xcheck/`), shift and capture simulations (`shift/`, `capture/`), mutant proofs (`mutants/`), planted faults (`faults/`) |
+| `checks/` | own checks: SLVT share, hold-buffer area, shift-load drop, flat timing, phase-boundary hold, IR table and map |
 | `scan/` | chain descriptions, generated |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configurations and Tcl hooks by level |
