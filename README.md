@@ -31,8 +31,7 @@ test modes from `cmd_valid`, and the port skew of 29 command-port
 registers (80.5 ps against 44.4 ps); electrical failed only on a stale
 pending row, and record on the figures that had moved. With the pending
 rows renewed, its run with `--record` reads `SIGNOFF OPEN pfp_top: 28
-passed; open: slack, clocks`. The
-best top so far remains `top-route-15` (`make signoff` at `78a0841`: setup
+passed; open: slack, clocks`. The best top so far remains `top-route-15` (`make signoff` at `78a0841`: setup
 -2.9 ps, output hold -4.0 ps, 40 slew pins). Each miss is in
 `signoff/pending`.
 
