@@ -39,7 +39,7 @@ Top figures below come from the sign-off run of `top-route-17` with that
 threshold stage (build folder of commit `f26643e`) and the project's own
 checks on the same build, except where a row names another run. Tile
 figures come from `runs/tile-route-1.rst` and the tile's sign-off run in
-`top-route-17`. A clean clone of commit `0716e5e` passed `make ci` with an
+`top-route-17`. A clean clone of commit `ac94fc0` passed `make ci` with an
 empty home folder in 12 minutes.
 
 | target (specification) | measured | run |
