@@ -388,6 +388,190 @@ dict for {name count} $gate_delays {
 
 puts "ECO: [dict size $gate_delays] clock gates delayed with $gate_buffers buffers"
 
+# PORT REGISTER SKEW
+# Sign-off holds the registers on port paths within 44.4 ps of their
+# domain's mean clock arrival at every corner. The tree stage hangs them
+# toward the mean on its placement estimate, and later moves load the nets
+# that it chose, so the routed top had 29 command-port registers 80 ps late.
+# Registers more than 25 ps after the mean at SS are grouped by place, at
+# most 12 within 20 um, and each group takes a BUFx8 of its own at its
+# middle, driven from the net of its own branch of the tree within 150 um
+# whose arrival best allows for the buffer and its wire. A register more
+# than 40 ps ahead of the mean takes a BUFx4 ahead of its clock pin for
+# each 15 ps, three at most.
+set delayed_registers {}
+sta::worst_slack_cmd max
+
+# Functional clock and its arrival at SS, in ps; the test clocks reach the
+# same pins through the clock muxes. The database escapes some names that
+# the timer reads plain, and a pin found under neither gives no arrival.
+proc domain_arrival {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    set pin [sta::find_pin [string map {\\ ""} $pin_name]]
+  }
+  if {$pin eq "NULL" || $pin eq ""} {
+    incr ::unnamed_pins
+    return ""
+  }
+
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+
+  foreach clock {clk_core clk_rd clk_reg} {
+    if {[dict exists $arrivals $clock slow]} {
+      return [list $clock [expr {[dict get $arrivals $clock slow] * 1e12}]]
+    }
+  }
+
+  return ""
+}
+
+set ::unnamed_pins 0
+
+foreach clock {clk_core clk_rd clk_reg} {
+  dict set domain_means $clock [mean_clock_arrival $clock slow]
+}
+
+set interface_inputs [get_ports -filter "direction == input" {cmd_* corr_* snap_* reg_* rst_*}]
+set interface_outputs [get_ports -filter "direction == output" {cmd_* corr_* snap_* reg_*}]
+set port_registers {}
+
+foreach cell [concat [get_fanout -from $interface_inputs -endpoints_only -only_cells -flat] \
+  [get_fanin -to $interface_outputs -startpoints_only -only_cells -flat]] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL"} {
+    dict set port_registers [get_full_name $cell] $inst
+  }
+}
+
+# The cell that starts a net's branch of the tree: a clock gate, a clock
+# mux or the port. A register is hung only from its own branch, so that no
+# free register lands behind a gate.
+proc branch_source {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [expr {$driver eq "" ? [$net getName] : [$driver getName]}]
+    }
+
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Tree nets driven by a buffer, with the driver's place and arrival
+set tree_nets {}
+
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+
+  set arrival [domain_arrival "[[$driver getInst] getName]/Y"]
+  if {$arrival ne ""} {
+    lappend tree_nets [list $net {*}[load_center $driver] {*}$arrival [branch_source $net]]
+  }
+}
+
+# Late registers by domain and branch
+set late {}
+set early_port_registers 0
+
+dict for {name inst} $port_registers {
+  set arrival [domain_arrival $name/CLK]
+  if {$arrival eq ""} {
+    continue
+  }
+
+  lassign $arrival clock time
+  if {![dict exists $domain_means $clock]} {
+    continue
+  }
+
+  set mean [dict get $domain_means $clock]
+  set clock_pin [$inst findITerm CLK]
+
+  if {$time - $mean > 25.0} {
+    dict lappend late [list $clock [branch_source [$clock_pin getNet]]] [list $clock_pin [expr {$time - $mean}]]
+  } elseif {$mean - $time > 40.0} {
+    set count [expr {min(3, int(round(($mean - $time - 10.0) / 15.0)))}]
+    delay_clock_pin $clock_pin $count
+    lappend delayed_registers [$inst getName]
+    incr early_port_registers
+    puts [format "Port register %s: %.1f ps ahead of the %s mean, %d clock buffers" $name [expr {$mean - $time}] $clock $count]
+  }
+}
+
+set port_buffers 0
+set eight_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+
+dict for {key entries} $late {
+  lassign $key clock source
+  set mean [dict get $domain_means $clock]
+  set pins [lmap entry $entries { lindex $entry 0 }]
+
+  foreach group [group_loads $pins [expr {10 * $dbu}] 12] {
+    lassign [load_middle $group] x y
+    set worst 0.0
+    foreach entry $entries {
+      if {[lindex $entry 0] in $group} {
+        set worst [expr {max($worst, [lindex $entry 1])}]
+      }
+    }
+
+    # The buffer and its wire add about 30 ps, and 10 more for each 50 um
+    set best ""
+    set best_score $worst
+
+    foreach tree_net $tree_nets {
+      lassign $tree_net net net_x net_y net_clock net_time net_source
+      set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+
+      if {$net_source ne $source || $net_clock ne $clock || $distance > 150.0} {
+        continue
+      }
+
+      set score [expr {abs($net_time + 30.0 + $distance / 5.0 - $mean) + 0.05 * $distance}]
+      if {$score < $best_score} {
+        set best_score $score
+        set best $tree_net
+      }
+    }
+
+    if {$best eq ""} {
+      puts [format "Port registers at (%.1f, %.1f) stay up to %.1f ps after the %s mean, no earlier tree net within 150 um" \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $worst $clock]
+      continue
+    }
+
+    set buffer [buffer_loads [lindex $best 0] $group $eight_master eco_port_clock_$port_buffers \
+      eco_port_clock_net_$port_buffers $x $y]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    incr port_buffers
+    puts [format "Port registers at (%.1f, %.1f): %d up to %.1f ps after the %s mean, a buffer from %s (%.1f ps)" \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $group] $worst $clock \
+      [[lindex $best 0] getName] [lindex $best 4]]
+  }
+}
+
+puts "ECO: [dict size $late] late port register groups by branch take $port_buffers clock buffers, $early_port_registers early ones are delayed ($::unnamed_pins pins not found)"
+
 # INPUT PORT REGISTERS
 # The input budgets count from the registers' mean clock arrival, so a
 # register below the mean captures early. A register that misses setup from
@@ -398,12 +582,14 @@ set port_inputs [get_ports -filter "direction == input" {cmd_* corr_* snap_* reg
 # The registers are chosen before the netlist changes, since a change
 # invalidates the timer's path list.
 set skew_registers {}
+set skew_insts {}
 
 foreach path [find_timing_paths -path_delay max -from $port_inputs -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
   set register [[sta::sta_to_db_pin [get_property $path endpoint]] getInst]
   if {[$register findITerm CLK] ne "NULL"} {
     set slack [get_property $path slack]
-    set name [$register getName]
+    set name [string map {\\ ""} [$register getName]]
+    dict set skew_insts $name $register
     if {![dict exists $skew_registers $name] || $slack < [dict get $skew_registers $name]} {
       dict set skew_registers $name $slack
     }
@@ -419,11 +605,18 @@ dict for {name slack} $skew_registers {
 
 set clock_buffers 0
 
-set delayed_registers [dict keys $skew_registers]
-
+# No register is delayed past 25 ps after its domain's mean, which would
+# break the port skew above.
 dict for {name slack} $skew_registers {
-  set count [expr {min(3, int(ceil(-$slack / 15.0)))}]
-  incr clock_buffers [delay_clock_pin [[$block findInst $name] findITerm CLK] $count]
+  lassign [domain_arrival $name/CLK] clock time
+  set room [expr {[dict exists $domain_means $clock] ? int(floor(([dict get $domain_means $clock] + 25.0 - $time) / 15.0)) : 0}]
+  set count [expr {min(3, int(ceil(-$slack / 15.0)), $room)}]
+
+  if {$count > 0} {
+    set register [dict get $skew_insts $name]
+    incr clock_buffers [delay_clock_pin [$register findITerm CLK] $count]
+    lappend delayed_registers [$register getName]
+  }
 }
 
 puts "ECO: [dict size $skew_registers] registers behind input ports take $clock_buffers clock buffers"
@@ -453,6 +646,51 @@ foreach clock_pin $slow_clock_pins {
 }
 
 puts "ECO: [llength $slow_clock_pins] register clock pins over 65 ps at SS take a buffer of their own"
+
+# LONG SETUP WIRES
+# The resizer cannot buffer here, since it has no estimate for a net that
+# it makes. Where a failing setup path at SS spends more than 35 ps on the
+# wire from one pin to the next, that load gets a BUFx12f of its own
+# halfway along the wire. Tile 7's row inputs missed setup behind 96 ps of
+# such wire from the last repeater. The pins are gathered first, since a
+# change to the netlist invalidates the timer's paths.
+set long_wires {}
+
+foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 500 -endpoint_path_count 1] {
+  set previous ""
+  set previous_time 0.0
+
+  foreach pin [lreverse [[$path_end path] pins]] {
+    set time [[sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max] arrival]
+    set db_pin [sta::sta_to_db_pin $pin]
+
+    if {$previous ne "" && $db_pin ne "NULL" && [$db_pin isInputSignal] && [$db_pin getNet] ne "NULL" \
+      && [[$db_pin getNet] getSigType] ne "CLOCK" && $time - $previous_time > 35e-12} {
+      dict set long_wires [get_full_name $pin] [list $db_pin $previous [expr {($time - $previous_time) * 1e12}]]
+    }
+
+    if {$db_pin ne "NULL" && [$db_pin isOutputSignal]} {
+      set previous $db_pin
+      set previous_time $time
+    } else {
+      set previous ""
+    }
+  }
+}
+
+set wire_buffers 0
+
+dict for {name entry} $long_wires {
+  lassign $entry load driver delay
+  lassign [load_center $driver] driver_x driver_y
+  lassign [load_center $load] load_x load_y
+  buffer_loads [$load getNet] [list $load] $strong_master eco_wire_$wire_buffers eco_wire_net_$wire_buffers \
+    [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
+  incr wire_buffers
+  puts [format "Long wire into %s: %.1f ps, a buffer halfway" $name $delay]
+}
+
+puts "ECO: $wire_buffers buffers on long wires of failing setup paths"
 
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 
@@ -486,7 +724,7 @@ foreach name [lsort -unique $delayed_registers] {
       continue
     }
 
-    set pin [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
+    set pin [sta::find_pin "[string map {\\ ""} $name]/[[$iterm getMTerm] getName]"]
     set added 0
 
     while {$added < 3 && [pin_slack $pin min] < 15.0 && [pin_slack $pin max] > 200.0} {
