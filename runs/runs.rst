@@ -44,6 +44,7 @@ run                        commit    stage reached  WNS (ps)   TNS     hold     
 ``ir-1`` (s)               777f883   IR table       n/a        n/a     n/a       n/a       n/a    n/a
 ``top-route-16`` (t)       777f883   global route   -191.5     -83702  met (b)   0         n/a    n/a
 ``top-route-17`` (u)       1c301f2   sign-off FAIL  -32.2      -160    -26.1     0         0      4,700 um2
+``top-route-18`` (v)       ef574f5   global route   -56.4      n/a     -50.0 (b) 0         n/a    n/a
 =========================  ========  =============  =========  ======  ========  ========  =====  ===========
 
 The top's cell area leaves out the 18 macros. (b) hold as repaired by the
@@ -112,3 +113,7 @@ route left them (23 endpoints, all tile inputs from taps 2 and 3).
 (u) ``make signoff`` from a fresh build folder, with the supply pins of the
 test control trees connected by the threshold stage of ``f26643e`` run
 again on the same ECO; 27 checks pass.
+(v) a trial from placement on ``top-route-17``'s build folder with tap 3
+compressed into its pair's span and the tree stage's register moves
+repeated, neither committed; stopped in the repair after global route,
+whose setup it shows.
