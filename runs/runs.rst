@@ -45,6 +45,7 @@ run                        commit    stage reached  WNS (ps)   TNS     hold     
 ``top-route-16`` (t)       777f883   global route   -191.5     -83702  met (b)   0         n/a    n/a
 ``top-route-17`` (u)       1c301f2   sign-off FAIL  -32.2      -160    -26.1     0         0      4,700 um2
 ``top-route-18`` (v)       ef574f5   global route   -56.4      n/a     -50.0 (b) 0         n/a    n/a
+``tile-place-2`` (w)       91cee09   global route   +89.5      0       met (b)   0         n/a    n/a
 =========================  ========  =============  =========  ======  ========  ========  =====  ===========
 
 The top's cell area leaves out the 18 macros. (b) hold as repaired by the
@@ -117,3 +118,8 @@ again on the same ECO; 27 checks pass.
 compressed into its pair's span and the tree stage's register moves
 repeated, neither committed; stopped in the repair after global route,
 whose setup it shows.
+(w) two trials on the tile's floorplan of ``top-route-19``, not committed:
+a placement target density of 0.56 against the platform's 0.60, which
+fills the empty west strip for 4.7% more wire and 161 more hold buffers
+(the row's figures, setup at placement), and a chain order around the scan
+ports, which takes every chain end within 15 um of its port.
