@@ -211,16 +211,17 @@ $(PICTURES)/pfp_top_placed.png: $(TOP_RESULTS)/3_place.odb $(STAMPS)/tile_pictur
 # SIGN-OFF
 # The whole run of each level from the routed databases, the tile first,
 # since the top's levels check reads the tile's run under build/signoff.
-# The project's own checks follow once both runs have ended, because flat
-# timing reads their netlists and parasitics, and they run after a failed
-# verdict too, so that one pass shows every miss. This runs outside CI.
+# The own checks on the layouts and the views run beside the sign-off runs,
+# since they need only the final databases; flat timing, the phase-boundary
+# hold and the IR table follow once both runs have ended, because they read
+# the runs' results. Everything runs after a failed verdict too, so that one
+# pass shows every miss. This runs outside CI.
 .PHONY: signoff signoff-tile signoff-top
 signoff:
-	$(MAKE) --no-print-directory signoff-tile signoff-top; runs=$$?; \
-	$(MAKE) --no-print-directory -k own-checks; checks=$$?; \
+	$(MAKE) --no-print-directory -k -j 4 signoff-tile signoff-top own-checks-layout views; runs=$$?; \
+	$(MAKE) --no-print-directory -k own-checks-signoff; checks=$$?; \
 	$(MAKE) --no-print-directory ir-table; table=$$?; \
-	$(MAKE) --no-print-directory -k views; views=$$?; \
-	test $$runs = 0 && test $$checks = 0 && test $$table = 0 && test $$views = 0
+	test $$runs = 0 && test $$checks = 0 && test $$table = 0
 
 signoff-tile: tile-final
 	signoff run signoff/pfp_tile.toml

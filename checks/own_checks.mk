@@ -19,13 +19,17 @@ SHIFT_VCD ?= build/shift/top/shift.vcd
 SHIFT_VCD_SCOPES_pfp_tile ?= $(addprefix shift_bench.dut.u_tile,0 1 2 3 4 5 6 7)
 SHIFT_VCD_SCOPES_pfp_top ?= shift_bench.dut
 
-.PHONY: own-checks $(foreach level,$(CHECK_LEVELS),slvt-$(level) hold-$(level) shift-ir-$(level))
+.PHONY: own-checks own-checks-layout own-checks-signoff \
+  $(foreach level,$(CHECK_LEVELS),slvt-$(level) hold-$(level) shift-ir-$(level))
 
 # The floorplan checks hold the tile's utilization at placement, where the
-# core is sized, and the gaps between the tiles.
-own-checks: $(foreach level,$(CHECK_LEVELS),slvt-$(level) hold-$(level) shift-ir-$(level)) \
-  tile-check top-check flat-timing ci-xcheck shift-tile shift-top mutant-proofs \
-  capture-tile capture-top phase-hold
+# core is sized, and the gaps between the tiles. The checks on the layouts
+# need only the final databases, so they can run beside the sign-off runs;
+# flat timing and the phase-boundary hold read the sign-off runs' results.
+own-checks: own-checks-layout own-checks-signoff
+own-checks-layout: $(foreach level,$(CHECK_LEVELS),slvt-$(level) hold-$(level) shift-ir-$(level)) \
+  tile-check top-check ci-xcheck shift-tile shift-top mutant-proofs capture-tile capture-top
+own-checks-signoff: flat-timing phase-hold
 
 # MUTANT PROOFS
 # The top's three bench survivors, each shown by a proof to change no port
