@@ -46,6 +46,7 @@ run                        commit    stage reached  WNS (ps)   TNS     hold     
 ``top-route-17`` (u)       1c301f2   sign-off FAIL  -32.2      -160    -26.1     0         0      4,700 um2
 ``top-route-18`` (v)       ef574f5   global route   -56.4      n/a     -50.0 (b) 0         n/a    n/a
 ``tile-place-2`` (w)       91cee09   global route   +89.5      0       met (b)   0         n/a    n/a
+``top-route-19`` (x)       91cee09   detail route   -16.7      -84342  -20.0 (b) 0         n/a    n/a
 =========================  ========  =============  =========  ======  ========  ========  =====  ===========
 
 The top's cell area leaves out the 18 macros. (b) hold as repaired by the
@@ -123,3 +124,7 @@ a placement target density of 0.56 against the platform's 0.60, which
 fills the empty west strip for 4.7% more wire and 161 more hold buffers
 (the row's figures, setup at placement), and a chain order around the scan
 ports, which takes every chain end within 15 um of its port.
+(x) ``make -j2 signoff`` from a fresh build folder on a clean clone, cut off
+by the end of the working session after the top's detailed route; the tile
+passed its sign-off run, and the top's figures up to global route, shown
+here from the repair after it, equal ``top-route-17``'s.

@@ -31,7 +31,18 @@ test modes from `cmd_valid`, and the port skew of 29 command-port
 registers (80.5 ps against 44.4 ps); electrical failed only on a stale
 pending row, and record on the figures that had moved. With the pending
 rows renewed, its run with `--record` reads `SIGNOFF OPEN pfp_top: 28
-passed; open: slack, clocks`. The best top so far remains `top-route-15` (`make signoff` at `78a0841`: setup
+passed; open: slack, clocks`.
+
+The release rebuild `top-route-19` (`make -j2 signoff` at `91cee09` from a
+fresh build folder on a clean clone, `runs/top-route-19.rst`) did not end
+within its working session. Its tile passed again (`SIGNOFF PASS pfp_tile:
+27 passed`, every figure as in `tile-route-1`; the lock is compared in the
+project's own checkout, where `signoff lock` passes), and the top repeated
+`top-route-17` exactly to global route, so the ECO of `84dd083`, the top's
+sign-off run, the own checks and the views of that commit have not been
+run. The whole rebuild takes an estimated seven hours with its checks in series;
+`make signoff` now runs the checks on the layouts and the views beside the
+two sign-off runs. The best top so far remains `top-route-15` (`make signoff` at `78a0841`: setup
 -2.9 ps, output hold -4.0 ps, 40 slew pins). Each miss is in
 `signoff/pending`.
 
@@ -127,8 +138,11 @@ What is open:
 
 Known weaknesses, found by reading the results and the RTL, not yet acted on:
 
-- The tile's placement leaves a strip 3 to 9 um wide along its west edge
-  empty, because the placer pulls cells toward the pin edge.
+- The tile's placement leaves a strip about 5 um wide along its west edge
+  empty: the placer's target density is 0.60 against a core filled to
+  53.7%. At 0.56 the cells reach the edge, for 4.7% more wire and 161 more
+  hold buffers and no gain in congestion or timing (`runs/tile-place-2.rst`);
+  the setting is unchanged.
 - At the top, the slot muxes and head registers of the bank pairs sit in the
   spine beside their pairs, not in the channels between the banks, since no
   region holds them there.
@@ -139,7 +153,9 @@ Known weaknesses, found by reading the results and the RTL, not yet acted on:
   which is the hold miss that the ECO could not repair on the command
   port's path into `u_sequencer.lookahead_layer` in `top-route-15`.
 - The tile's chain order ignores where the scan ports are, so chain-end wires
-  can reach about 60 um.
+  reach 76 um. Chains ordered in wedges around the ports ended within 15 um
+  of them in a placement trial (`runs/tile-place-2.rst`); the order is not
+  in the flow, since it changes every later stage of both levels.
 - The test clock muxes are plain logic (ASAP7 has no clock mux cell), so the
   clock trees pass through AO21 gates.
 - The ECO stage routes every net again. Routing only the nets that it
