@@ -8,46 +8,46 @@ sign-off give its worst setup slack at SS and hold slack at FF over every
 mode, with extracted parasitics. Records are in the files named in the first
 column.
 
-=========================  ========  =============  =========  ======  ========  ========  =====  ===========
-run                        commit    stage reached  WNS (ps)   TNS     hold      overflow  DRC    cell area
-=========================  ========  =============  =========  ======  ========  ========  =====  ===========
-``tile-synth-1``           16385af   synthesis      n/a        n/a     n/a       n/a       n/a    2,815 um2
-``tile-place-1``           16385af   placement      +81.9      0       +9.4      not run   n/a    3,046 um2
-``top-place-1`` (a)        11b7ac2   placement      -1031      -4859   n/a       not run   n/a    n/a
-``top-place-1`` (b)        11b7ac2   placement      -71.5      -301.6  n/a       not run   n/a    n/a
-``top-place-1`` (c)        4c8e9a9   placement      +27.1      0       +11.3     0         n/a    4,085 um2
-``function-1``             64afd2e   bench          n/a        n/a     n/a       n/a       n/a    n/a
-``function-2``             835a00e   bench          n/a        n/a     n/a       n/a       n/a    n/a
-``tile-route-1``           0d7a91f   sign-off PASS  +33.4      0       +8.4      0         0      3,268 um2
-``top-cts-1``              cba823d   clock tree     -260.6     n/a     met (b)   0         n/a    n/a
-``top-cts-2`` (d)          517085c   global route   -87.0      -17548  met (b)   0         n/a    n/a
-``top-route-1`` (e)        2190a7a   sign-off FAIL  -55.4      -905    -771.3    0         0      4,819 um2
-``top-route-2a`` (f)       5827c1c   sign-off FAIL  -59.4      -1564   -36.8     0         0      4,424 um2
-``top-route-2b`` (f)       970cf9a   sign-off FAIL  -51.4      -2812   -45.7     0         0      4,462 um2
-``top-route-3`` (g)        47d88f1   sign-off FAIL  -20.9      -227    -0.45     0         0      4,797 um2
-``top-route-4`` (g)        c5beea5   sign-off FAIL  -36.7      -1243   +0.34     0         0      4,878 um2
-``top-route-5`` (h)        49e75f4   detail route   -22.2      -176    -40.7     0         0      4,476 um2
-``top-route-6a`` (i)       3e29757   sign-off part  -126.3     -16630  -4.2      0         n/a    4,567 um2
-``top-route-6b`` (j)       7fa6d98   sign-off FAIL  -26.3      -118    -18.3     0         0      4,547 um2
-``top-route-6c`` (j)       15732bf   sign-off FAIL  -26.3      -118    -18.3     0         0      4,547 um2
-``top-route-7`` (k)        9ea6efd   sign-off PASS  +5.4       0       +7.0      0         0      4,547 um2
-``top-route-8`` (l)        edb830a   sign-off part  +2.4       0       +1.9      0         0      4,520 um2
-``top-route-9`` (k)        dc48507   sign-off PASS  +5.4       0       +6.3      0         0      4,547 um2
-``top-route-10`` (m)       f92bc53   sign-off FAIL  -9.4       -113    +5.0      0         0      4,497 um2
-``top-route-11`` (n)       b935505   sign-off FAIL  +3.2       0       +0.9      0         0      4,548 um2
-``top-route-12`` (n)       d87ac97   sign-off FAIL  +5.1       0       +2.6      0         0      4,497 um2
-``top-route-13`` (o)       24f63f4   sign-off FAIL  +2.6       0       -4.3      0         0      4,546 um2
-``top-route-14`` (p)       84170cd   sign-off FAIL  +5.2       0       -13.7     0         0      4,587 um2
-``top-route-15`` (q)       78a0841   sign-off FAIL  -2.9       -5      -4.0      0         0      4,594 um2
-``function-3``             376a6b8   bench          n/a        n/a     n/a       n/a       n/a    n/a
-``top-rc-1`` (r)           fec2b71   estimate       -50.8      n/a     -12.2     n/a       n/a    n/a
-``ir-1`` (s)               777f883   IR table       n/a        n/a     n/a       n/a       n/a    n/a
-``top-route-16`` (t)       777f883   global route   -191.5     -83702  met (b)   0         n/a    n/a
-``top-route-17`` (u)       1c301f2   sign-off FAIL  -32.2      -160    -26.1     0         0      4,700 um2
-``top-route-18`` (v)       ef574f5   global route   -56.4      n/a     -50.0 (b) 0         n/a    n/a
-``tile-place-2`` (w)       91cee09   global route   +89.5      0       met (b)   0         n/a    n/a
-``top-route-19`` (x)       91cee09   detail route   -16.7      -84342  -20.0 (b) 0         n/a    n/a
-=========================  ========  =============  =========  ======  ========  ========  =====  ===========
+=========================  ========  =============  =========  ======  =========  ========  =====  ===========
+run                        commit    stage reached  WNS (ps)   TNS     hold       overflow  DRC    cell area
+=========================  ========  =============  =========  ======  =========  ========  =====  ===========
+``tile-synth-1``           16385af   synthesis      n/a        n/a     n/a        n/a       n/a    2,815 um2
+``tile-place-1``           16385af   placement      +81.9      0       +9.4       not run   n/a    3,046 um2
+``top-place-1`` (a)        11b7ac2   placement      -1031      -4859   n/a        not run   n/a    n/a
+``top-place-1`` (b)        11b7ac2   placement      -71.5      -301.6  n/a        not run   n/a    n/a
+``top-place-1`` (c)        4c8e9a9   placement      +27.1      0       +11.3      0         n/a    4,085 um2
+``function-1``             64afd2e   bench          n/a        n/a     n/a        n/a       n/a    n/a
+``function-2``             835a00e   bench          n/a        n/a     n/a        n/a       n/a    n/a
+``tile-route-1``           0d7a91f   sign-off PASS  +33.4      0       +8.4       0         0      3,268 um2
+``top-cts-1``              cba823d   clock tree     -260.6     n/a     met (b)    0         n/a    n/a
+``top-cts-2`` (d)          517085c   global route   -87.0      -17548  met (b)    0         n/a    n/a
+``top-route-1`` (e)        2190a7a   sign-off FAIL  -55.4      -905    -771.3     0         0      4,819 um2
+``top-route-2a`` (f)       5827c1c   sign-off FAIL  -59.4      -1564   -36.8      0         0      4,424 um2
+``top-route-2b`` (f)       970cf9a   sign-off FAIL  -51.4      -2812   -45.7      0         0      4,462 um2
+``top-route-3`` (g)        47d88f1   sign-off FAIL  -20.9      -227    -0.45      0         0      4,797 um2
+``top-route-4`` (g)        c5beea5   sign-off FAIL  -36.7      -1243   +0.34      0         0      4,878 um2
+``top-route-5`` (h)        49e75f4   detail route   -22.2      -176    -40.7      0         0      4,476 um2
+``top-route-6a`` (i)       3e29757   sign-off part  -126.3     -16630  -4.2       0         n/a    4,567 um2
+``top-route-6b`` (j)       7fa6d98   sign-off FAIL  -26.3      -118    -18.3      0         0      4,547 um2
+``top-route-6c`` (j)       15732bf   sign-off FAIL  -26.3      -118    -18.3      0         0      4,547 um2
+``top-route-7`` (k)        9ea6efd   sign-off PASS  +5.4       0       +7.0       0         0      4,547 um2
+``top-route-8`` (l)        edb830a   sign-off part  +2.4       0       +1.9       0         0      4,520 um2
+``top-route-9`` (k)        dc48507   sign-off PASS  +5.4       0       +6.3       0         0      4,547 um2
+``top-route-10`` (m)       f92bc53   sign-off FAIL  -9.4       -113    +5.0       0         0      4,497 um2
+``top-route-11`` (n)       b935505   sign-off FAIL  +3.2       0       +0.9       0         0      4,548 um2
+``top-route-12`` (n)       d87ac97   sign-off FAIL  +5.1       0       +2.6       0         0      4,497 um2
+``top-route-13`` (o)       24f63f4   sign-off FAIL  +2.6       0       -4.3       0         0      4,546 um2
+``top-route-14`` (p)       84170cd   sign-off FAIL  +5.2       0       -13.7      0         0      4,587 um2
+``top-route-15`` (q)       78a0841   sign-off FAIL  -2.9       -5      -4.0       0         0      4,594 um2
+``function-3``             376a6b8   bench          n/a        n/a     n/a        n/a       n/a    n/a
+``top-rc-1`` (r)           fec2b71   estimate       -50.8      n/a     -12.2      n/a       n/a    n/a
+``ir-1`` (s)               777f883   IR table       n/a        n/a     n/a        n/a       n/a    n/a
+``top-route-16`` (t)       777f883   global route   -191.5     -83702  met (b)    0         n/a    n/a
+``top-route-17`` (u)       1c301f2   sign-off FAIL  -32.2      -160    -26.1      0         0      4,700 um2
+``top-route-18`` (v)       ef574f5   global route   -56.4      n/a     -50.0 (b)  0         n/a    n/a
+``tile-place-2`` (w)       91cee09   global route   +89.5      0       met (b)    0         n/a    n/a
+``top-route-19`` (x)       91cee09   ECO            -10.9      -33     +2.0       0         0      n/a
+=========================  ========  =============  =========  ======  =========  ========  =====  ===========
 
 The top's cell area leaves out the 18 macros. (b) hold as repaired by the
 flow, with placement parasitics; overflow of ``top-cts-1`` is from the global
@@ -125,6 +125,7 @@ fills the empty west strip for 4.7% more wire and 161 more hold buffers
 (the row's figures, setup at placement), and a chain order around the scan
 ports, which takes every chain end within 15 um of its port.
 (x) ``make -j2 signoff`` from a fresh build folder on a clean clone, cut off
-by the end of the working session after the top's detailed route; the tile
-passed its sign-off run, and the top's figures up to global route, shown
-here from the repair after it, equal ``top-route-17``'s.
+by the end of the working session in the ECO's routing; the tile passed its
+sign-off run, and the top's figures up to global route equal
+``top-route-17``'s. Slack is the ECO's repair on its own extraction, before
+its routing; DRC is the detailed route's.

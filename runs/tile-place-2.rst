@@ -19,19 +19,22 @@ the side away from the pins (all on the east edge). With the target at
 0.56 the cells reach the west edge (``runs/pictures/pfp_tile_placed_density56_small.png``);
 0.58 lies between.
 
-===============================  ============  ============  ============
-figure                           base (0.60)   0.58          0.56
-===============================  ============  ============  ============
-empty strip from the west edge,  5.27 / 4.91   3.89 / 3.83   2.43 / 1.89
-mean / median over 447 rows (um)
-HPWL after detailed placement    81,598 um     83,394 um     85,692 um
-setup WNS at placement           +81.9 ps      +69.7 ps      +89.5 ps
-hold buffers of the tree stage   1,628         not run       1,789
-global route wire, usage         140,359 um,   not run       146,942 um,
-                                 24.44%                      25.89%
-global route overflow            0             not run       0
-setup after global route         no violation  not run       no violation
-===============================  ============  ============  ============
+======================================  ===========  ===========  ===========
+figure                                  base (0.60)  0.58         0.56
+======================================  ===========  ===========  ===========
+empty strip from the west edge, mean    5.27 um      3.89 um      2.43 um
+empty strip from the west edge, median  4.91 um      3.83 um      1.89 um
+HPWL after detailed placement           81,598 um    83,394 um    85,692 um
+setup WNS at placement                  +81.9 ps     +69.7 ps     +89.5 ps
+hold buffers of the tree stage          1,628        not run      1,789
+global route wire                       140,359 um   not run      146,942 um
+global route usage                      24.44%       not run      25.89%
+global route overflow                   0            not run      0
+setup after global route                met          not run      met
+======================================  ===========  ===========  ===========
+
+The strip is measured row by row, over 447 rows, from the core's west edge
+to the first cell that is not a tap.
 
 Spreading costs 4.7% of wire and 161 hold buffers (the endpoints that the
 repair log lists are scan inputs) and gains nothing that the tile needs: the base has no
@@ -54,19 +57,19 @@ that both of its ends lie near the ports. The trial script was a copy of
 ``POST_GLOBAL_PLACE_TCL``; it is not committed. Chain lengths and end wires
 were measured as Manhattan distances on the placed database.
 
-===============================  ==================  ==================
-figure                           base (slabs)        trial (wedges)
-===============================  ==================  ==================
-chain lengths                    881, 882, 882, 882  881, 882, 882, 882
-scan-in end wires                64.7, 32.9, 6.0,    8.6, 5.2, 5.8,
-                                 30.3 um             14.2 um
-scan-out end wires               76.2, 8.8, 27.6,    10.5, 6.2, 10.3,
-                                 56.6 um             14.1 um
-flop-to-flop hops, all chains    5,021 um            4,799 um
-HPWL after detailed placement    81,598 um           81,008 um
-setup WNS at placement           +81.9 ps            +78.7 ps
-hold buffers of the tree stage   1,628               1,671
-===============================  ==================  ==================
+=================================  ==================  ==================
+figure                             base (slabs)        trial (wedges)
+=================================  ==================  ==================
+chain lengths                      881, 882, 882, 882  881, 882, 882, 882
+scan-in end wires (um)             64.7, 32.9, 6.0,    8.6, 5.2, 5.8, 14.2
+                                   30.3
+scan-out end wires (um)            76.2, 8.8, 27.6,    10.5, 6.2, 10.3,
+                                   56.6                14.1
+flop-to-flop hops, all chains      5,021 um            4,799 um
+HPWL after detailed placement      81,598 um           81,008 um
+setup WNS at placement             +81.9 ps            +78.7 ps
+hold buffers of the tree stage     1,628               1,671
+=================================  ==================  ==================
 
 The wedge order takes every chain end within 15 um of its port and
 shortens the chains by 4%, at 43 more hold buffers. It is the intended fix

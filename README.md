@@ -38,9 +38,12 @@ fresh build folder on a clean clone, `runs/top-route-19.rst`) did not end
 within its working session. Its tile passed again (`SIGNOFF PASS pfp_tile:
 27 passed`, every figure as in `tile-route-1`; the lock is compared in the
 project's own checkout, where `signoff lock` passes), and the top repeated
-`top-route-17` exactly to global route, so the ECO of `84dd083`, the top's
-sign-off run, the own checks and the views of that commit have not been
-run. The whole rebuild takes an estimated seven hours with its checks in series;
+`top-route-17` exactly to global route. The ECO of `84dd083` gave the 34
+late port registers five clock buffers from earlier tree nets and put 137
+buffers on long wires, and its setup repair stopped at -10.9 ps (its own
+estimate before routing) where `top-route-17`'s had stopped at -47.2 ps.
+The ECO's routing, the top's sign-off run, the own checks on the layouts
+and the views of that commit were not reached. The whole rebuild takes an estimated seven hours with its checks in series;
 `make signoff` now runs the checks on the layouts and the views beside the
 two sign-off runs. The best top so far remains `top-route-15` (`make signoff` at `78a0841`: setup
 -2.9 ps, output hold -4.0 ps, 40 slew pins). Each miss is in
