@@ -141,9 +141,8 @@ if {$mode eq "shift"} {
 # The port budgets count from the register nearest the mean clock arrival.
 # Sign-off of the top takes that mean over the top's own registers, since
 # the tiles and SRAMs are macros there, while this session would also count
-# the tiles' 27,000 registers and pick another reference (corr_ready then
-# read -39.3 ps of setup against sign-off's +2.6 ps on top-route-10). The
-# tiles' and SRAMs' clock inputs are therefore disabled while the SDC is
+# the tiles' 27,000 registers and pick another reference, about 40 ps away
+# on the corr_ready paths. The tiles' and SRAMs' clock inputs are therefore disabled while the SDC is
 # read, and the chosen registers must be the ones in sign-off's own SDC.
 if {!$trial} {
   set macro_clock_pins {}

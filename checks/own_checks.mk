@@ -83,8 +83,7 @@ SHIFT_ROUTED = SHIFT_TILE_DATABASE=$(TILE_RESULTS)/6_final.odb SHIFT_TILE_SPEF=$
   SHIFT_TOP_DATABASE=$(TOP_FINAL_RESULTS)/6_final.odb SHIFT_TOP_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef
 
 # The simulation reads the chain descriptions, which are written again
-# first: a top rebuilt from synthesis orders its chains anew, and the
-# description of the previous build failed 28,320 bits (top-route-15).
+# first, since a top rebuilt from synthesis orders its chains anew.
 .PHONY: shift-tile shift-top
 shift-tile: tile-final chains
 	$(SHIFT_ROUTED) tests/shift/run.sh tile
