@@ -252,10 +252,16 @@ for {set round 1} {$round <= 4} {incr round} {
 
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
-      set net [[$block findBTerm $name] getNet]
-    } else {
-      set net [[sta::sta_to_db_pin $pin] getNet]
+      utl::error FLW 975 "The timer has no pin $name from the slew report."
     }
+
+    # An output port is a load without an instance
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL"} {
+      set db_pin [$block findBTerm $name]
+    }
+
+    set net [$db_pin getNet]
 
     # A driver that is SLVT already gets a sharper input edge instead, and
     # its loads take RVT, whose inputs load the net less.
