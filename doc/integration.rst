@@ -118,14 +118,14 @@ that domain. The neighbour's registers should therefore see the clock when
 the block's registers do, and the block's timing views give its insertion
 delay for that.
 
-==============  ===========  ========  =========
-Interface       Clock        Input     Output
-==============  ===========  ========  =========
-``cmd_``        ``clk_core`` 400 ps    400 ps
-``corr_``       ``clk_core`` 355 ps    355 ps
-``snap_``       ``clk_rd``   900 ps    1,000 ps
-``reg_``        ``clk_reg``  2,200 ps  2,200 ps
-==============  ===========  ========  =========
+==============  ============  ========  =========
+Interface       Clock         Input     Output
+==============  ============  ========  =========
+``cmd_``        ``clk_core``  400 ps    400 ps
+``corr_``       ``clk_core``  355 ps    355 ps
+``snap_``       ``clk_rd``    900 ps    1,000 ps
+``reg_``        ``clk_reg``   2,200 ps  2,200 ps
+==============  ============  ========  =========
 
 Minimum external delays are 0 in the functional mode. ``corr_data`` leaves
 the block through a 2:1 multiplexer from two registers, not straight from a
@@ -285,11 +285,11 @@ top pin order      The north and west edges of the top's LEF hold their pins
 Open items
 ==========
 
-- The top is not signed off. The latest build misses setup at SS into the
-  row inputs of tile 7 by 32.2 ps, hold at FF in the test modes from
-  ``cmd_valid`` by 26.1 ps, and the port skew of the command port's
-  registers (80.5 ps against 44.4 ps). The README and ``signoff/pending``
-  give the current figures.
+- The top is not signed off. The release build misses setup at SS into
+  the row inputs of tile 7 by 12.6 ps, hold at FF in the test modes from
+  ``cmd_valid`` by 18.9 ps, and the port skew of the port registers of
+  the pulse merge and the sequencer (101.0 ps against 44.4 ps). The README
+  and ``signoff/pending`` give the current figures.
 - The IR figures rest on the given SRAM powers and on typical-only SRAM
   views, so they are estimates.
 - The top's timing views are written for the functional mode only.

@@ -46,7 +46,7 @@ run                        commit    stage reached  WNS (ps)   TNS     hold     
 ``top-route-17`` (u)       1c301f2   sign-off FAIL  -32.2      -160    -26.1      0         0      4,700 um2
 ``top-route-18`` (v)       ef574f5   global route   -56.4      n/a     -50.0 (b)  0         n/a    n/a
 ``tile-place-2`` (w)       91cee09   global route   +89.5      0       met (b)    0         n/a    n/a
-``top-route-19`` (x)       91cee09   ECO            -10.9      -33     +2.0       0         0      n/a
+``top-route-19`` (x)       9eb4e31   sign-off FAIL  -12.6      -31     -18.9      0         0      4,749 um2
 =========================  ========  =============  =========  ======  =========  ========  =====  ===========
 
 The top's cell area leaves out the 18 macros. (b) hold as repaired by the
@@ -124,8 +124,9 @@ a placement target density of 0.56 against the platform's 0.60, which
 fills the empty west strip for 4.7% more wire and 161 more hold buffers
 (the row's figures, setup at placement), and a chain order around the scan
 ports, which takes every chain end within 15 um of its port.
-(x) ``make -j2 signoff`` from a fresh build folder on a clean clone, cut off
-by the end of the working session in the ECO's routing; the tile passed its
-sign-off run, and the top's figures up to global route equal
-``top-route-17``'s. Slack is the ECO's repair on its own extraction, before
-its routing; DRC is the detailed route's.
+(x) the release build: ``make -j2 signoff`` from a fresh build folder on a
+clean clone, begun at ``91cee09`` and finished in a second session at
+``9eb4e31`` with the stages up to the ECO's script kept by their content
+stamps. The top's ``routing`` check was stopped by the kernel's
+out-of-memory killer beside a second sign-off run (with ``--release``), whose
+``routing`` passed on the same layout; ``record`` failed on the old figures.

@@ -19,16 +19,16 @@ pfp_top,bench_first_word_latency,7
 pfp_top,bench_layer_cycles,32
 pfp_top,bench_sustained_end_ns,54177.8
 pfp_top,bench_sustained_start_ns,45606
-pfp_top,cell_area_um2,4700.15
+pfp_top,cell_area_um2,4749.1
 pfp_top,core_area_um2,104407
 pfp_top,die_area_um2,106286
 pfp_top,excepted_endpoints,358
 pfp_top,exceptions,26
-pfp_top,hold_slack_ns,-0.026086
+pfp_top,hold_slack_ns,-0.018868
 pfp_top,max_delays_ns,6.8888
 pfp_top,period_ns,0.8888
-pfp_top,power_mw,91.6086
-pfp_top,setup_slack_ns,-0.032225
+pfp_top,power_mw,91.962
+pfp_top,setup_slack_ns,-0.012639
 pfp_top,synth_cells,19765
 pfp_top,timed_endpoints,53946
-pfp_top,wire_length_um,939984
+pfp_top,wire_length_um,943720

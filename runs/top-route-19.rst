@@ -1,5 +1,5 @@
-Top route 19: the release rebuild from a fresh build folder, cut off
-====================================================================
+Top route 19: the release rebuild from a fresh build folder
+===========================================================
 
 ``make -j2 signoff`` at commit ``91cee09`` on a clean clone, in a build
 folder that started empty, with the thread counts that the Makefile pins
@@ -12,9 +12,13 @@ register clock buffers, input-port registers delayed no further than 25 ps
 past the mean, a buffer halfway along each long wire of a failing setup
 path). No stage ahead of the ECO changed.
 
-The working session ended before the run did, in the ECO's routing; the
-sections below give what it reached. The top's sign-off run, the own
-checks and the views were not reached.
+The first working session ended in the ECO's routing. The next one
+found the build folder intact and ran ``make -j2 signoff`` again in the
+same clone, at ``ee9c2f7`` and then at ``9eb4e31``. Neither commit changes
+a stage ahead of the threshold stage (the stages are stamped by the
+content of their inputs), so the tile's and the top's stages up to the
+ECO's script were taken from the first session, and the ECO ran again
+from its script on.
 
 Tile
 ----
@@ -78,10 +82,95 @@ at -31.1 ps (166 endpoints) and stopped at -10.9 ps (TNS -33.3 ps, 21
 endpoints, ``u_tile7/row_data[242]``), where on ``top-route-17`` it had
 stopped at -47.2 ps; hold repair ended at +2.0 ps with 396 buffers. These
 are the repair's own figures, on the ECO's extraction for the kept nets
-and wire-load estimates for the new ones (EST-0027), so the routed result
-can differ. The ECO's routing of every net did not end within the
-session; the threshold stage, which took ``top-route-17`` from -47.2 to
--32.2 ps, was not reached.
+and wire-load estimates for the new ones (EST-0027).
+
+ECO routing and threshold stage
+-------------------------------
+
+The ECO's own words repeated to the last digit in the second session. Its
+routing of every net ended with 0 violations and 943,715 um after 1 h 32
+min on 12 threads (26.6 GB). On sign-off's parasitics of that layout the
+threshold stage read::
+
+  Before: setup -37.5 ps (TNS -2168.4 ps), hold -73.4 ps (TNS -851.9 ps), 0 slew violations
+  Round 1, 570 cells swapped: setup -12.6 ps (TNS -21.4 ps), hold -73.4 ps (TNS -851.9 ps)
+  Hold round 1, 211 cells to RVT: setup -12.6 ps (TNS -21.4 ps), hold -49.5 ps (TNS -324.1 ps)
+  Clock leaves, round 2, 5 swapped: setup -12.6 ps (TNS -30.7 ps), hold -7.5 ps (TNS -107.2 ps)
+  After: setup -12.6 ps (TNS -30.7 ps), hold -7.5 ps (TNS -107.2 ps), 0 slew violations
+
+So the routed ECO came out 26.6 ps worse in setup and 75.4 ps worse in
+hold than its repair had estimated. The new buffers were timed on wire
+loads, and their routed wires are longer. The threshold stage's first
+run stopped on its first slew violator, the output port ``scan_out[12]``
+(316.8 ps against the stage's 300 ps target), because the timer names a
+port as a pin without an instance. ``9eb4e31`` looks ports up as ports,
+and the stage then ran through.
+
+Sign-off
+--------
+
+The tile passed again, in ``make signoff`` and with ``--release``::
+
+  SIGNOFF PASS pfp_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+The top's run in ``make signoff``::
+
+  SIGNOFF FAIL pfp_top (not signed off): 26 passed; failed: routing, record; open: slack, clocks; not applicable: lock, frozen, antenna, rebuilt
+
+- slack: setup -12.6 ps at SS in ``func`` on 6 row inputs of tile 7 from
+  tap 3 (``u_tile7/row_data[314]``); hold -18.9 ps at FF in ``shift`` and
+  ``capture`` from ``cmd_valid`` into ``u_sequencer.command_action[0]``
+  (36 endpoints), -7.5 ps at FF in ``func`` (27 endpoints), -7.4 ps at SS
+  from tableau bank 2's read data into ``access_read_data`` (8 endpoints,
+  typical-only SRAM view) and -1.4 ps at TT (4 endpoints).
+- clocks: port skew 101.0 ps at SS on ``u_pulse_merge.valid_a``, 28 of 543
+  port registers more than 44.4 ps from the ``clk_core`` mean (79.9 ps at
+  TT, 69.9 ps at FF). The ECO's port clock buffers were placed to bring
+  these registers within 25 ps of the mean on estimated wires; routed,
+  they arrive later than before the ECO.
+- routing: ``openroad exited with -9``. The kernel's out-of-memory killer
+  stopped one 9.3 GB router check, since a second sign-off run of the top
+  (with ``--release``) was judging the same layout beside it. That run
+  passed ``routing``, 6 of 6 items.
+- record: ``runs/signoff.csv`` still held ``top-route-17``'s figures.
+
+Everything else passed: drc (258 rules, 0 markers), lvs, ir (1.743% VDD,
+1.869% VSS against the top's 2.0%), power (91.96 mW at TT), coverage (100%
+of lines, 99.5% of branches), mutants (29 of 30), bench, gatesim, equiv,
+crossings, electrical, corners and the goals (die 106,286 um2, latency 7,
+32 cycles a layer).
+
+With ``--release`` the top read::
+
+  SIGNOFF FAIL pfp_top (not signed off): 27 passed; failed: slack, clocks, record; not applicable: lock, frozen, antenna, rebuilt
+
+The release bars fail the open items, and ``routing`` passed there.
+
+Own checks
+----------
+
+On the release build, from ``make signoff``:
+
+- passed: SLVT share (tile 0.42%, top 3.26% of cells), hold-buffer area
+  (tile 3.81%, top 6.13% of cell area), the tile's and the top's floorplan
+  checks (53.70% tile utilization, 4.06 um gaps), the four-state reset
+  check (``XCHECK PASS``), the mutant proofs (``MUTANT PROOFS PASS``), the
+  chain descriptions (tile 4 chains of 3,527 scan cells, top 39 chains of
+  34,094, no chain across a phase), the tile's shift simulation (``SHIFT
+  PASS: 4 chains, 3597 bits checked at scan_out``) and its capture
+  simulation of each scan clock alone;
+- built and read back: the views of both levels (GDS, LEF, Liberty at SS
+  and FF, netlist, SPEF per corner, SDC per mode) and the top's LEF pin
+  order against the integration notes;
+- failed: flat timing, on the paths that sign-off reports (setup -8.03 ps
+  at SS into tile 7, hold -19.13 ps at FF in the test modes from
+  ``cmd_valid``), and the phase-boundary hold, whose boundary paths all
+  hold (worst +6.9 ps at FF) but which the top's -18.9 ps bounds;
+- not finished when the release was tagged: the top's shift and capture
+  simulations, which ran on one core each for over two hours beside the
+  sign-off runs, and so the IR table of both loads, which reads the shift
+  simulation's activity. Their last complete results are those of
+  ``top-route-17`` (the same checks passed there).
 
 Stage times
 -----------
@@ -95,28 +184,20 @@ top, synthesis to placement   about 15
 top, tree stage               55 (54 of them in ``post_cts.tcl``)
 top, global route             28
 top, detailed route           106
-top, ECO script               about 20
+top, ECO script               about 17
+top, ECO routing              92
+top, threshold stage          28
+top sign-off                  95, beside its ``--release`` run
 ============================  =====================================
 
-The tree stage's own script, with its per-register edits, takes most of
-that stage, and the top's detailed route takes well over an hour. Together with
-the ECO's second routing of every net, the rebuild does not fit in one
-working session with its checks in series. The Makefile of ``341ba13``
-runs the own checks on the layouts and the views beside the sign-off runs.
-
-Checks run beside it
---------------------
-
-On the same checkout and build folder, while the top was routed: the
-mutant proofs (``MUTANT PROOFS PASS``), the four-state check
-(``XCHECK PASS``) and the tile's floorplan check (``Floorplan check
-passed``, 53.70% utilization, 699 pins on the east edge, 3,527 scan
-flops).
+The tree stage's own script takes most of that stage, and the top is
+routed twice. The whole rebuild took two working sessions.
 
 What this run leaves open
 -------------------------
 
-- The ECO's routing, the threshold stage, the top's sign-off run, the own
-  checks, the IR table and the views of this commit: not reached.
-- Whether the ECO's -10.9 ps of setup and the port registers' new clock
-  buffers close slack and port skew at sign-off.
+- Setup, hold and port skew at the top, as above. The ECO's buffers need
+  routed wire delays before they are sized and placed, or a margin for
+  the wires that their estimate misses.
+- The top's ``routing`` item of ``make signoff``, which the out-of-memory
+  killer stopped; it passed in the ``--release`` run on the same layout.

@@ -12,72 +12,77 @@ snapshot SRAMs.
 
 <img src="runs/pictures/pfp_top_routed_small.png" alt="routed pfp_top" height="300"> <img src="runs/pictures/pfp_tile_routed_small.png" alt="routed pfp_tile" height="300">
 
-The routed top of `top-route-17` after its ECO and threshold stage (left, M7 to M9 hidden) and the routed tile (right).
+The routed top of release 1.0 after its ECO and threshold stage (left, M7 to M9 hidden) and the routed tile (right).
 
 ## Status
 
-The design is **not signed off**. The tile passes its whole sign-off run
-(`SIGNOFF PASS pfp_tile: 28 passed`, in the `make signoff` runs of
-`top-route-16` and `top-route-17` on the tile of `runs/tile-route-1.rst`,
-with the die area goal of the lock). The top does not.
+Release 1.0 (tag `v1.0`) is **not signed off**. The tile passes its whole
+sign-off run. The top misses setup and hold by a few picoseconds and the
+port skew of its late port registers. `runs/release-1.0.rst` is the
+release record.
 
-`make signoff` from a fresh build folder at commit `1c301f2`
-(`top-route-17`, `runs/top-route-17.rst`), with the supply pins of the test
-control trees connected by the threshold stage of commit `f26643e`, ends
-`SIGNOFF FAIL` with 27 checks passed (drc, lvs, routing, grid, ir, equiv,
-rtl, crossings, gatesim, mutants, coverage among them). It misses setup by
-32.2 ps at SS into the row inputs of tile 7, hold by 26.1 ps at FF in the
-test modes from `cmd_valid`, and the port skew of 29 command-port
-registers (80.5 ps against 44.4 ps); electrical failed only on a stale
-pending row, and record on the figures that had moved. With the pending
-rows renewed, its run with `--record` reads `SIGNOFF OPEN pfp_top: 28
-passed; open: slack, clocks`.
+The release build is `top-route-19` (`runs/top-route-19.rst`): `make -j2
+signoff` on a clean clone in a build folder that started empty, begun at
+`91cee09` and finished at `9eb4e31`, whose stages ahead of the threshold
+stage are the same. Commits after `9eb4e31` up to the tag change only
+documents, run records and `runs/signoff.csv`. Its verdicts:
 
-The release rebuild `top-route-19` (`make -j2 signoff` at `91cee09` from a
-fresh build folder on a clean clone, `runs/top-route-19.rst`) did not end
-within its working session. Its tile passed again (`SIGNOFF PASS pfp_tile:
-27 passed`, every figure as in `tile-route-1`; the lock is compared in the
-project's own checkout, where `signoff lock` passes), and the top repeated
-`top-route-17` exactly to global route. The ECO of `84dd083` gave the 34
-late port registers five clock buffers from earlier tree nets and put 137
-buffers on long wires, and its setup repair stopped at -10.9 ps (its own
-estimate before routing) where `top-route-17`'s had stopped at -47.2 ps.
-The ECO's routing, the top's sign-off run, the own checks on the layouts
-and the views of that commit were not reached. The whole rebuild takes an estimated seven hours with its checks in series;
-`make signoff` now runs the checks on the layouts and the views beside the
-two sign-off runs. The best top so far remains `top-route-15` (`make signoff` at `78a0841`: setup
--2.9 ps, output hold -4.0 ps, 40 slew pins). Each miss is in
-`signoff/pending`.
+- `SIGNOFF PASS pfp_tile: 27 passed`, and the same with `--release`.
+- `SIGNOFF FAIL pfp_top: 26 passed; failed: routing, record; open: slack,
+  clocks` in `make signoff`, where the out-of-memory killer stopped one
+  router check of `routing` while a second run judged the same layout;
+  with `--release`, `SIGNOFF FAIL pfp_top: 27 passed; failed: slack,
+  clocks, record`, with `routing` passed. `record` failed on the figures
+  of `top-route-17` that `runs/signoff.csv` still held.
 
-Top figures below come from the sign-off run of `top-route-17` with that
-threshold stage (build folder of commit `f26643e`) and the project's own
-checks on the same build, except where a row names another run. Tile
-figures come from `runs/tile-route-1.rst` and the tile's sign-off run in
-`top-route-17`. A clean clone of commit `ac94fc0` passed `make ci` with an
-empty home folder in 12 minutes.
+The top's misses, each in `signoff/pending`:
+
+- setup -12.6 ps at SS in `func` on 6 row inputs of tile 7 from tap 3;
+- hold -18.9 ps at FF in `shift` and `capture` from `cmd_valid` into the
+  sequencer (36 endpoints), -7.5 ps at FF in `func`, -7.4 ps at SS from the
+  read data of tableau bank 2 (an estimate, since the SRAM view is typical
+  only) and -1.4 ps at TT;
+- port skew at SS: 28 of 543 port registers more than 44.4 ps from the
+  `clk_core` mean, the worst `u_pulse_merge.valid_a` at +101.0 ps.
+
+The ECO's repair had estimated -10.9 ps of setup and +2.0 ps of hold; its
+new clock and hold buffers were timed on wire loads, and routed they came
+out 26.6 ps and 75.4 ps worse. The threshold stage then took setup from
+-37.5 to -12.6 ps and hold from -73.4 to -7.5 ps without moving a wire.
+Earlier well-founded attempts missed too: `top-route-15` (setup -2.9 ps,
+hold -4.0 ps, 40 slew pins) and `top-route-17` (setup -32.2 ps, hold
+-26.1 ps, port skew 80.5 ps). `top-route-7` and `top-route-9` passed on
+older tile views.
+
+Figures below come from `top-route-19` at `9eb4e31` (its sign-off runs and
+its own checks), except where a row names another run. A clean clone of
+`9eb4e31` passed `make ci` (through `.ci/run`) with an empty home folder in
+44 minutes, beside the release build's simulations.
 
 | target (specification) | measured | run |
 |---|---|---|
-| one layer per 32 cycles | `layer_cycles` 32 | bench, sustained run |
-| first correction word within 11 core cycles | `first_word_latency` 7 | bench, sustained run |
-| tile about 21,000 cells | 20,516 synthesized, 19,464 logic cells routed | `tile-route-1` |
-| top about 20,300 own cells | 19,765 synthesized cells with the 18 macros; 174,377 cells over both levels | `top-route-17` |
-| tile die at most 6,100 um2 | 6,036.8 um2 (49.14 x 122.85 um) | tile sign-off, `top-route-17` |
-| top die at most 107,000 um2 | 106,286.1 um2 (146.448 x 725.76 um) | sign-off goals, `top-route-17` |
-| 888.8 ps at SS, tile, every mode | setup +33.4 ps, hold +8.4 ps at FF | `tile-route-1` |
-| 888.8 ps at SS, top | setup -32.2 ps at SS on 12 row inputs of tile 7; hold +0.6 ps at FF in `func`, -26.1 ps at FF in the test modes from `cmd_valid`; best database `top-route-15`: setup -2.9 ps, hold -4.0 ps | `top-route-17` (open) |
+| one layer per 32 cycles | `layer_cycles` 32 | sign-off bench, sustained run, `top-route-19` |
+| first correction word within 11 core cycles | `first_word_latency` 7 | sign-off bench, sustained run, `top-route-19` |
+| tile about 21,000 cells | 20,516 synthesized, 19,464 logic cells routed | `tile-route-1`, again in `top-route-19` |
+| top about 20,300 own cells | 19,765 synthesized cells with the 18 macros, 18,665 routed without buffers and ties; 174,377 cells over both levels | `top-route-19` |
+| tile die at most 6,100 um2 | 6,036.8 um2 (49.14 x 122.85 um) | tile sign-off, `top-route-19` |
+| top die at most 107,000 um2 | 106,286.1 um2 (146.448 x 725.76 um) | top sign-off goals, `top-route-19` |
+| 888.8 ps at SS, tile, every mode | setup +33.4 ps, hold +8.4 ps at FF | tile sign-off, `top-route-19` |
+| 888.8 ps at SS, top, every mode | setup -12.6 ps at SS on 6 row inputs of tile 7; hold -18.9 ps at FF in the test modes from `cmd_valid`, -7.5 ps at FF in `func` | top sign-off, `top-route-19` (open) |
+| port skew at most 44.4 ps | tile passes; top 101.0 ps at SS on `u_pulse_merge.valid_a`, 28 of 543 port registers over | sign-off clocks, `top-route-19` (open) |
 | tile utilization 54% | 53.7% placed, 58.2% routed with the tree and hold buffers | `tile-place-1`, `tile-route-1` |
-| gaps between tiles at most 10 um | 4.06 um | `top-check` on the placed top |
-| SLVT at most 28% of cells | tile 0.42%; top 2.44% (773 of 31,663 cells), `top-route-17` | `checks/slvt_share.tcl` |
-| static IR, tile share 0.4% | 0.231% VDD, 0.221% VSS (workload) | `tile-route-1` |
-| static IR, top share 2.0% | workload 1.739% VDD, 1.865% VSS (estimate) | sign-off `ir`, `top-route-17` |
+| gaps between tiles at most 10 um | 4.06 um | `top-check`, `top-route-19` |
+| SLVT at most 28% of cells | tile 0.42% (91 of 21,479); top 3.26% (1,043 of 32,016) | `checks/slvt_share.tcl`, `top-route-19` |
+| static IR, tile share 0.4% | 0.231% VDD, 0.221% VSS (workload) | tile sign-off, `top-route-19` |
+| static IR, top share 2.0% | workload 1.743% VDD, 1.869% VSS (estimate) | top sign-off `ir`, `top-route-19` |
 | static IR, both loads at 1.25 times, levels added, 3% | 2.239% VDD, 2.395% VSS (tile at its shift load, top at its workload; estimates); shift load alone: tile 0.052%/0.051%, top 0.679%/1.950% | `checks/ir_table.py`, `checks/shift_ir.tcl` on `top-route-17` |
-| hold buffers under 8% of cell area | tile 3.81%; top 6.00% (3,839 hold cells, 282.0 of 4,700.2 um2; 7.08% on `top-route-15`), `top-route-17` | `checks/hold_buffer_area.tcl` |
-| power | 91.6 mW at TT on the workload (estimate, SRAMs at the given powers) | sign-off `power`, `top-route-17` |
-| coverage 90% of lines and branches | 100% of lines and 99.5% of branches at the top | sign-off coverage, `top-route-17` |
-| mutants caught | tile 30 of 30; top 29 of 30, the three survivors proved equivalent at the ports | sign-off mutants, `tests/mutants` |
-| shift with the real stagger, every chain | routed tile 4 chains, 3,597 bits; routed top 39 chains, 35,443 bits | `tests/shift/run.sh` on `top-route-17` |
-| capture, one clock a pattern | every scan clock alone, 34,094 flops checked after each pulse at the top and 3,527 in the tile | `tests/capture/run.sh` on `top-route-17` |
+| hold buffers under 8% of cell area | tile 3.81% (1,708 cells); top 6.13% (3,961 hold cells, 291.0 of 4,749.1 um2) | `checks/hold_buffer_area.tcl`, `top-route-19` |
+| power | 91.96 mW at TT on the workload (estimate, SRAMs at the given powers) | top sign-off `power`, `top-route-19` |
+| coverage 90% of lines and branches | 100% of lines and 99.5% of branches at the top | top sign-off coverage, `top-route-19` |
+| mutants caught | tile 30 of 30; top 29 of 30, the three survivors proved equivalent at the ports | sign-off mutants, `tests/mutants`, `top-route-19` |
+| DRC, LVS, routing | 0 DRC markers at both levels; LVS and routing pass (the top's routing check with `--release`, see below) | sign-off, `top-route-19` |
+| shift with the real stagger, every chain | routed tile 4 chains, 3,597 bits (`top-route-19`); routed top 39 chains, 35,443 bits (`top-route-17`) | `tests/shift/run.sh` |
+| capture, one clock a pattern | every scan clock alone, 3,527 flops checked in the tile (`top-route-19`) and 34,094 at the top (`top-route-17`) | `tests/capture/run.sh` |
 
 What is closed:
 
@@ -96,7 +101,8 @@ What is closed:
 - The three mutant survivors at the top are proved equivalent at the ports
   under the protocol (`tests/mutants`, SymbiYosys).
 - The tile: routed, GDS and `SIGNOFF PASS` in `func`, `shift` and
-  `capture`, again in `top-route-16` with the die area goal.
+  `capture` with the die area goal, with and without `--release`, in the
+  release build `top-route-19`.
 - Hand-off views of both levels (`make views`): GDS, LEF, Liberty at SS and
   FF written one corner a session, netlist, SPEF per corner, SDC per mode,
   each read back, and the top's LEF pin order checked against the
@@ -107,28 +113,29 @@ What is closed:
 - The flow's global route repair on layer capacitances fitted to sign-off's
   extraction (`runs/top-rc-1.rst`).
 - The own checks (`make own-checks`), each seen to fail once on a bad
-  input. On `top-route-17` these pass: SLVT share, hold-buffer area,
-  shift-load drop on the shift simulation's activity, tile utilization,
-  tile gaps, the four-state reset check, the shift and capture simulations
-  and the mutant proofs, and so do the IR table of both loads
-  (`make ir-table`) and the views (`make views`). Flat timing and the
-  phase-boundary hold fail on the same paths as sign-off.
+  input. On `top-route-19` these pass: SLVT share, hold-buffer area, tile
+  utilization, tile gaps, the four-state reset check and the mutant
+  proofs, and the views (`make views`) are built and read back.
+  Flat timing and the phase-boundary hold fail on the same paths as
+  sign-off. The top's shift and capture simulations and the IR table of
+  both loads had not finished on the release build when it was tagged;
+  their figures below are from `top-route-17`.
 - Chain descriptions in `scan/` (`make chains`): no chain crosses a phase,
   so no lockup latch is placed.
 - The lock's limits, copied into `signoff/` (`signoff lock` passes).
 
 What is open:
 
-- The top's whole sign-off run (`top-route-17`): setup -32.2 ps at SS into
-  tile 7's row inputs, where the last repeater before the pin drives 96 ps
-  of wire; hold -26.1 ps at FF in the test modes from `cmd_valid` into the
-  sequencer, a path that the ECO's hold repair could not take past
-  -15.7 ps while keeping its setup margin; the port skew of the command
-  port's registers, which the tree stage hangs toward the mean and which
-  came out 80.5 ps late; and the record of the figures. The routed top now
-  reaches its ECO with no slew violation and half the added cells of
-  `top-route-15`, but setup and hold are still 48 and 43 ps from the bars
-  there, against the target of about 15 ps.
+- The top's sign-off (`top-route-19`): setup, hold and port skew as in
+  the status above. The routed top reaches its ECO with no slew violation
+  but 47 ps of setup and 43 ps of hold from the bars, and the ECO's
+  buffers, timed on wire loads, lose 27 ps of setup and 75 ps of hold once
+  routed. The threshold stage recovers most of that without moving a wire.
+- The top's `record` check failed in the release build, since
+  `runs/signoff.csv` still held the figures of `top-route-17` (setup
+  -32.2 ps against -12.6 ps). The file now holds the figures that the
+  release build's top sign-off run printed, copied from its output, not
+  written by a run with `--record`.
 - The tree stage's edits are not pruned, the test-mode trees are balanced
   at SS only, the ECO still routes every net again, and the tile's
   placement items (west strip, chain order) are not done. These are listed
