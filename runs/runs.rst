@@ -47,6 +47,7 @@ run                        commit    stage reached  WNS (ps)   TNS     hold     
 ``top-route-18`` (v)       ef574f5   global route   -56.4      n/a     -50.0 (b)  0         n/a    n/a
 ``tile-place-2`` (w)       91cee09   global route   +89.5      0       met (b)    0         n/a    n/a
 ``top-route-19`` (x)       9eb4e31   sign-off FAIL  -12.6      -31     -18.9      0         0      4,749 um2
+``top-cts-3`` (y)          cbcfa4b   global route   -16.7      -84342  -20.0      0         n/a    n/a
 =========================  ========  =============  =========  ======  =========  ========  =====  ===========
 
 The top's cell area leaves out the 18 macros. (b) hold as repaired by the
@@ -130,3 +131,7 @@ clean clone, begun at ``91cee09`` and finished in a second session at
 stamps. The top's ``routing`` check was stopped by the kernel's
 out-of-memory killer beside a second sign-off run (with ``--release``), whose
 ``routing`` passed on the same layout; ``record`` failed on the old figures.
+(y) the tree stage from ``top-route-19``'s placement on 4 threads, twice,
+in copies of its build folder at ``cbcfa4b``: as committed and with faster
+arrival updates (not committed then); both repeat the release build's
+figures to global route.

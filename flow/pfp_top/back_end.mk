@@ -11,7 +11,7 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 
 # GLOBAL ROUTE
 # The repair after global route sees the layer capacitances fitted to
-# sign-off's extraction of a routed top (runs/top-rc-1.rst). The stages
+# sign-off's extraction of a routed top (run record "Top RC 1"). The stages
 # before it keep the platform's values, on which the clock tree's balance
 # targets were set.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/layer_rc.tcl

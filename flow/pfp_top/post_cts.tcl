@@ -22,9 +22,11 @@ set ::dbu [$block getDbUnitsPerMicron]
 set dbu $::dbu
 
 # Arrival of the rising clock edge at a timer pin at the slow corner, in ps,
-# midway between early and late
+# midway between early and late. Only the arrivals are brought up to date,
+# since a full update with required times after every move took half the
+# stage's time.
 proc slow_arrival {pin} {
-  sta::worst_slack_cmd max
+  sta::find_timing_cmd 0
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
 
   dict for {clock corners} $arrivals {
@@ -141,12 +143,19 @@ proc tree_of {root_net} {
 }
 
 # MEAN ARRIVALS
-# Each domain's registers, tiles and SRAMs left out
+# Each domain's registers, tiles and SRAMs left out, averaged as the port
+# budgets average them, from one pass over the registers for all domains
 proc register_means {} {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
   set means {}
 
   foreach clock {clk_core clk_rd clk_reg} {
-    dict set means $clock [mean_clock_arrival $clock slow]
+    set arrivals {}
+    dict for {pin corners} [dict get $latencies $clock] {
+      lappend arrivals [dict get $corners slow]
+    }
+
+    dict set means $clock [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
     puts [format "Mean register clock arrival %s %.1f ps" $clock [dict get $means $clock]]
   }
 
