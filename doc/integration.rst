@@ -89,13 +89,14 @@ Clocks, resets and host rules
 
 - ``clk_core``, ``clk_rd`` and ``clk_reg`` are asynchronous to one another.
   The block assumes no phase or frequency relation between them beyond their
-  periods.
+  periods. Each clock may run at its rated period or up to three times
+  slower, and the minimum reset lengths count cycles of the clock as it runs.
 - The scan clocks are low in ``func``. The functional clocks are not used in
   the test modes, since the clock multiplexers select the scan clocks.
 - ``test_mode`` is a static control. It is changed only while the scan and
   functional clocks at the block are stopped.
 - Each reset pin must stay low for at least eight cycles of its domain's
-  clock: 7.1 ns for ``rst_core_n``, 16 ns for ``rst_rd_n`` and 32 ns for
+  clock: 7.2 ns for ``rst_core_n``, 16 ns for ``rst_rd_n`` and 32 ns for
   ``rst_reg_n``, with the clock running. The resets may be released in any
   order, and each domain may be reset alone at any time. The interface
   specification, section Resets, gives what each reset clears.
@@ -105,8 +106,13 @@ Clocks, resets and host rules
 - The hosts of the three ports must keep the rules of the interface
   specification. Two of them are easy to miss. The command host holds a
   command unchanged until it is accepted, and the register host drops
-  ``reg_req`` while ``rst_reg_n`` is low. After a core reset the register
-  host also loads again every tableau row that was not acknowledged before it.
+  ``reg_req`` while ``rst_reg_n`` is low.
+- A core reset keeps SEED, ``ROW_INCOMPLETE`` and the staged tableau words, so
+  the register host writes none of them again. Once the reset has ended it
+  reads ERROR. When ``ROW_INCOMPLETE`` is set, it clears the bit and writes
+  again all four words of the row whose word 3 was waiting for its
+  acknowledge when the pin fell. The command host starts again with a BATCH_START, because the open
+  batch and the snapshot are discarded.
 
 
 Port budgets

@@ -263,11 +263,15 @@ with ``cmd_ready`` low until the block can start them:
   that ``T`` is full when its boundary reaches the tiles. A later LAYER is
   accepted at the edge that issues row group 31 of the previous layer at the
   earliest, and only when a FIFO credit is free for each word that the
-  previous layer has still to issue.
+  previous layer has still to issue. Under back-pressure it is accepted no
+  later than five edges before the previous layer's last word is presented.
 - A BATCH_END follows the same rule on the previous layer's row groups and
   words, and it also waits until STATUS[3] is clear (the previous snapshot has
   been released). It does not wait for ``T``, because the final boundary adds
   no twirl.
+
+A command that nothing holds back is accepted at the earliest edge that the
+look-ahead rule allows.
 
 With ``corr_ready`` high, word 0 of a layer is presented at most 11 edges
 after the edge that accepted the command (section `Measured figures`_), and
@@ -351,7 +355,7 @@ Address           Name         Access  Content
 ================  ===========  ======  ================================================================
 0x0000 to 0x1FFF  TABLEAU      R/W     tableau rows, see `Tableau address map`_
 0x2000            ID           RO      ``[31:16]`` 16'h5046, ``[15:8]`` 8'h01, ``[7:0]`` S
-0x2001            SEED         R/W     seed for the next batch start, reset to 0
+0x2001            SEED         R/W     seed for the next batch start, 0 after the register reset
 0x2002            STATUS       RO      state bits, see below
 0x2003            ERROR        R/W1C   error flags, see below
 0x2004            LAYER_COUNT  RO      LAYER commands run since the core reset, wraps at 32 bits
@@ -377,8 +381,9 @@ ERROR     2    ``ROW_INCOMPLETE``, a word 3 found its row's staging incomplete
 Unlisted bits read as 0. Writing 1 to an ERROR bit clears it, and writing 0
 leaves it. Writes to read-only registers are ignored. LAYER_COUNT counts a
 LAYER command when its boundary is issued, and BATCH_COUNT a BATCH_END inside a
-batch when its final boundary is issued. The core reset clears SEED, ERROR and
-both counters.
+batch when its final boundary is issued. The core reset clears
+``UNKNOWN_OPCODE``, ``ORDER`` and both counters. The register reset clears
+SEED and ``ROW_INCOMPLETE``.
 
 Tableau address map
 -------------------
@@ -391,14 +396,16 @@ Within a row, bit ``i`` is the coefficient of frame bit ``i`` in new frame bit
 - Writes to words 0 to 2 are staged, and each staged word has its own valid
   bit. The staging belongs to one row (``L`` and ``r``). A staged word of
   another row replaces the staging, and the valid bits restart with that word.
-  Writing a staged word again replaces its value.
+  Writing a staged word again replaces its value. Reads and accesses to other
+  addresses leave the staging unchanged.
 - A write to word 3 commits the 128-bit row when words 0 to 2 of the same row
   are staged and valid. The row is written in one SRAM write in an idle cycle
   of its bank, and the write is acknowledged after the SRAM write.
 - Otherwise a word 3 writes nothing, sets ``ROW_INCOMPLETE`` and is
   acknowledged.
 - Every word 3 clears the valid bits, so a row is always staged afresh after
-  it. The core reset clears them too (the second review, case 4).
+  it (the second review, case 4). The register reset clears them too, and the
+  core reset keeps them.
 - A read returns word ``w`` of the committed row, read from the SRAM in an idle
   cycle. Staged words are never read back.
 
@@ -425,7 +432,7 @@ A row commit to a layer that is running            The layer uses each row whole
                                                    command is used new.
 A tableau read while a layer runs                  It returns the committed row.
 A tableau read and a commit of the same row        They cannot meet, because the port carries one request at a time.
-Staged words of two rows interleaved               Each word of another row restarts the staging, so the first row's
+Staged words of two rows interleaved               Each staged word of another row restarts the staging, so the first row's
                                                    word 3 finds it incomplete and sets ``ROW_INCOMPLETE``.
 A SEED write and a BATCH_START                     A seed whose write acknowledge the host has seen before it presents
                                                    the BATCH_START is used. Otherwise the order is free. A SEED write
@@ -493,15 +500,16 @@ seeing the other side's handshake state through a reset of its own.
 ==============  =================================================  ===================================================
 Reset           Clears                                             Keeps
 ==============  =================================================  ===================================================
-``rst_core_n``  sequencer and batch state, look-ahead register,    tableau SRAM contents, snapshot macro contents (no
-                FIFO and credits, pipeline valid bits, the tiles'  longer available), the register port's handshake
-                frames and twirl refill, SEED, ERROR, both         state on both clocks
-                counters, the tableau staging, the snapshot full
-                flag (the snapshot is discarded)
+``rst_core_n``  sequencer and batch state, look-ahead register,    SEED, ``ROW_INCOMPLETE``, the tableau staging,
+                FIFO and credits, pipeline valid bits, the tiles'  tableau SRAM contents, snapshot macro contents (no
+                frames and twirl refill, ``UNKNOWN_OPCODE``,       longer available), the register port's handshake
+                ``ORDER``, both counters, the snapshot full flag   state on both clocks
+                (the snapshot is discarded)
 ``rst_rd_n``    read pipeline, ``snap_avail``                      the snapshot, the full flag and a release that was
                                                                    taken before the pin fell
-``rst_reg_n``   the register port's request and acknowledge state  all core registers, the tableau and its staging
-                on ``clk_reg``
+``rst_reg_n``   the register port's request and acknowledge state  the other core registers and the tableau
+                on ``clk_reg``, and on ``clk_core`` SEED,
+                ``ROW_INCOMPLETE`` and the tableau staging
 ==============  =================================================  ===================================================
 
 Core reset
@@ -509,21 +517,42 @@ Core reset
 
 - ``cmd_ready`` and ``corr_valid`` are low during the reset. Words of the
   current layer that were not transferred are discarded. A command held through
-  the reset is sampled afresh after it under the look-ahead rule, with no batch
-  open, so a LAYER or BATCH_END then sets ``ORDER``.
+  the reset is judged afresh with no batch open, so a LAYER or BATCH_END then
+  sets ``ORDER``. The look-ahead register samples again at the fifth
+  ``clk_core`` edge after the pin rises, so a held command is accepted at the
+  seventh, or at the eighth when the first synchronizer flop resolves late.
 - ``snap_avail`` falls as soon as the pin falls, and the port takes no read
   and no release from that edge. The core reset has a synchronizer of its own
   on ``clk_rd`` for this, which asserts at once and releases two ``clk_rd``
   edges after the pin rises. A read taken before the pin fell completes and
   returns the old snapshot. ``snap_avail`` stays low until the next batch end.
-- A register request that is waiting for its acknowledge when the core reset
-  begins is acknowledged once, and it is performed after the reset ends. This
-  holds whether or not the core had taken it before the reset, because an
-  access cut by the reset is issued again. A word 3 performed after the reset
-  finds the staging cleared and reports ``ROW_INCOMPLETE``, so the host sees
-  every row that the reset left unwritten. A row is never written in part.
-- An access that finished before the reset keeps its acknowledge, which can
-  reach the host while the core is still in reset.
+- The core reset undoes no register access. It keeps SEED,
+  ``ROW_INCOMPLETE`` and the tableau staging, which only register accesses
+  and the register reset change.
+- A register request that is waiting for its acknowledge when the pin falls
+  is acknowledged once. The core performs it before the reset, after the
+  reset, or both, because an access that the reset cuts is issued again once
+  the reset ends. An acknowledge seen while the pin is low belongs to an
+  access performed before the reset. One seen after the rise can belong to
+  either.
+
+The table gives the outcome of an access whose handshake meets a core reset,
+by when the host first sees ``reg_ack`` high. A row is never written in part.
+
+==============  ===========================================  ================================================
+Access          Acknowledge before the fall, or while the    Acknowledge after the rise
+                pin is low
+==============  ===========================================  ================================================
+SEED write      SEED holds the value.                        SEED holds the value.
+Word 0 to 2     The word is staged.                          The word is staged.
+Word 3          As without a reset: the row is written, or   One of three outcomes: the row is written with
+                it is not written and ``ROW_INCOMPLETE`` is  no error, it is not written and
+                set because the staging was incomplete.      ``ROW_INCOMPLETE`` is set, or it is written and
+                                                             ``ROW_INCOMPLETE`` is set. The last two follow a
+                                                             commit that the reset cut, which leaves the
+                                                             staging cleared for the reissued word 3.
+Read            The value before the reset.                  The value before or after the reset.
+==============  ===========================================  ================================================
 
 Readout reset
 -------------
@@ -541,7 +570,9 @@ Register reset
 ``reg_ack`` is low from the edge at which the pin falls, ``reg_rdata`` is not
 valid, and no new request is taken. A request that had already crossed to the
 core may or may not be performed, and it is not acknowledged. A row is never
-written in part.
+written in part. The core clears SEED, ``ROW_INCOMPLETE`` and the tableau
+staging for as long as it sees the reset, which outlasts any access that the
+reset abandons, so they are clear when the reset ends.
 
 The host must drop ``reg_req`` while ``rst_reg_n`` is low. A request that is
 still high when the reset ends is taken as a new request. A request raised in
@@ -565,7 +596,7 @@ tap register to the tiles' ``rst_n``                        1     0     0
 edge at which the last register clears                      1     1     1
 sum                                                         5     4     4
 minimum length in cycles of the domain's clock              8     8     8
-minimum length in ns                                        7.1   16    32
+minimum length in ns                                        7.2   16    32
 ==========================================================  ====  ====  ====
 
 No handshake has to close inside a reset. The synchronizers of the crossings

@@ -541,6 +541,11 @@ logic takes a synchronous reset from its domain's reset synchronizer
   closes the port (``snap_avail``, read and release acceptance) as soon as the
   core reset pin falls, and its ``rst_sync_n`` keeps ``snap_avail`` low until
   the cleared full flag has crossed.
+- SEED, ``ROW_INCOMPLETE`` and the tableau staging hold only what register
+  accesses wrote. They are cleared by the register domain's reset, as
+  synchronized into ``clk_core`` for the register port, and a core reset
+  keeps them. The acknowledge of an access can reach the host after a core
+  reset has begun, and the reset must not undo that access.
 
 The tiles take ``rst_n`` from a flop in each tap, one edge after the rest of
 the top, so the reset net never crosses the spine unregistered. What each

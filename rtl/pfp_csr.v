@@ -4,6 +4,7 @@
 module pfp_csr (
   input  wire         clk,
   input  wire         rst_sync_n,
+  input  wire         reg_alive,          // register reset, synchronized
 
   // register port, core side
   input  wire         core_req,
@@ -66,6 +67,10 @@ module pfp_csr (
 
   // Words 0 to 2 of a row wait here. Word 3 commits the whole row as one
   // bank write only if the other three words of the same row are staged.
+  // The staging, SEED and ROW_INCOMPLETE hold what register accesses wrote,
+  // so only the register reset clears them. A core reset keeps them, because
+  // the acknowledge of an access can reach the host after the core reset
+  // has begun.
   reg  [31:0] stage_word0;
   reg  [31:0] stage_word1;
   reg  [31:0] stage_word2;
@@ -83,7 +88,7 @@ module pfp_csr (
   assign row_incomplete = commit_write & ~row_complete;
 
   always @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!reg_alive) begin
       stage_valid <= 3'b000;
       stage_row <= 11'd0;
     end else if (stage_write & (stage_row == request_row)) begin
@@ -159,7 +164,8 @@ module pfp_csr (
 
   // REGISTERS
 
-  reg [2:0]  error;
+  reg        row_error;
+  reg [1:0]  command_error;
   reg [31:0] layer_count;
   reg [31:0] batch_count;
 
@@ -171,19 +177,30 @@ module pfp_csr (
   assign error_clear = (csr_write & (core_addr == ADDRESS_ERROR)) ? core_wdata[2:0] : 3'b000;
   assign error_set = {row_incomplete, error_order, error_unknown};
 
+  always @(posedge clk) begin
+    if (!reg_alive) begin
+      seed <= 32'd0;
+    end else if (csr_write & (core_addr == ADDRESS_SEED)) begin
+      seed <= core_wdata;
+    end
+  end
+
   // An error event in the same cycle as its clear wins, so no event is lost.
   always @(posedge clk) begin
+    if (!reg_alive) begin
+      row_error <= 1'b0;
+    end else begin
+      row_error <= (row_error & ~error_clear[2]) | error_set[2];
+    end
+  end
+
+  always @(posedge clk) begin
     if (!rst_sync_n) begin
-      seed <= 32'd0;
-      error <= 3'b000;
+      command_error <= 2'b00;
       layer_count <= 32'd0;
       batch_count <= 32'd0;
     end else begin
-      if (csr_write & (core_addr == ADDRESS_SEED)) begin
-        seed <= core_wdata;
-      end
-
-      error <= (error & ~error_clear) | error_set;
+      command_error <= (command_error & ~error_clear[1:0]) | error_set[1:0];
 
       if (layer_started) begin
         layer_count <= layer_count + 32'd1;
@@ -204,7 +221,7 @@ module pfp_csr (
       ADDRESS_ID:          csr_read_data = IDENTITY;
       ADDRESS_SEED:        csr_read_data = seed;
       ADDRESS_STATUS:      csr_read_data = {28'd0, snap_full, copy_running, layer_running, batch_open};
-      ADDRESS_ERROR:       csr_read_data = {29'd0, error};
+      ADDRESS_ERROR:       csr_read_data = {29'd0, row_error, command_error};
       ADDRESS_LAYER_COUNT: csr_read_data = layer_count;
       ADDRESS_BATCH_COUNT: csr_read_data = batch_count;
       default:             csr_read_data = 32'd0;

@@ -18,7 +18,8 @@ module pfp_reg_port (
     output reg  [13:0] core_addr,
     output reg  [31:0] core_wdata,
     input  wire        core_done,
-    input  wire [31:0] core_rdata
+    input  wire [31:0] core_rdata,
+    output wire        reg_alive          // register reset seen on clk_core
 );
 
     reg        host_req;
@@ -37,7 +38,6 @@ module pfp_reg_port (
     wire       answer;
     wire       ack_seen;
     wire       req_seen;
-    wire       reg_alive;
     wire       live;
     wire       accept;
     wire       finish;
@@ -124,9 +124,10 @@ module pfp_reg_port (
 
     // A core reset keeps a served request answered, so a request still high
     // after the reset is never issued twice. An access cut by the reset is
-    // issued again once the reset ends, so every acknowledged access has taken
-    // effect after the last core reset. A request dropped by a register reset
-    // finishes without an answer.
+    // issued again once the reset ends. The core reset clears no state that a
+    // register access writes, so an acknowledge that reaches the host during
+    // or after the reset never belongs to an undone access. A request dropped
+    // by a register reset finishes without an answer.
     always @(posedge clk_core) begin
         if (!rst_core_sync_n) begin
             core_req <= 1'b0;

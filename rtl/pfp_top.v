@@ -163,6 +163,7 @@ module pfp_top (
   wire [31:0] core_wdata;
   wire        core_done;
   wire [31:0] core_rdata;
+  wire        reg_alive;
 
   pfp_reg_port u_reg_port (
     .clk_reg          (clk_reg_top),
@@ -182,7 +183,8 @@ module pfp_top (
     .core_addr        (core_addr),
     .core_wdata       (core_wdata),
     .core_done        (core_done),
-    .core_rdata       (core_rdata)
+    .core_rdata       (core_rdata),
+    .reg_alive        (reg_alive)
   );
 
   // CONTROL AND STATUS REGISTERS
@@ -209,6 +211,7 @@ module pfp_top (
   pfp_csr u_csr (
     .clk               (clk_top),
     .rst_sync_n        (rst_core_sync_n),
+    .reg_alive         (reg_alive),
     .core_req          (core_req),
     .core_we           (core_we),
     .core_addr         (core_addr),
