@@ -264,7 +264,8 @@ with ``cmd_ready`` low until the block can start them:
   accepted at the edge that issues row group 31 of the previous layer at the
   earliest, and only when a FIFO credit is free for each word that the
   previous layer has still to issue. Under back-pressure it is accepted no
-  later than five edges before the previous layer's last word is presented.
+  later than five edges before the previous layer's last word is presented,
+  or two edges at S = 7.
 - A BATCH_END follows the same rule on the previous layer's row groups and
   words, and it also waits until STATUS[3] is clear (the previous snapshot has
   been released). It does not wait for ``T``, because the final boundary adds
@@ -321,9 +322,11 @@ batch can be read.
   snapshot is complete. A release while ``snap_avail`` is low is ignored, and
   a release once taken always completes.
 
-A BATCH_END copies the 8S shots into the snapshot at one shot per cycle, and
-``snap_avail`` rises within five ``clk_rd`` edges after the last shot is
-written.
+A BATCH_END copies the 8S shots into the snapshot at one shot per cycle. The
+copy ends 8S + 7 ``clk_core`` edges after the BATCH_END's acceptance, and
+back-pressure cannot delay it, since the copy takes no FIFO credit.
+``snap_avail`` rises at the third ``clk_rd`` edge after that, or at the fourth
+when the synchronizer resolves late.
 
 
 Register port
@@ -367,16 +370,23 @@ Address           Name         Access  Content
 Register  Bit  Meaning
 ========  ===  ============================================================================
 STATUS    0    a batch is open, from the BATCH_START's acceptance to the BATCH_END's
-STATUS    1    a layer is running, from its acceptance until its last row group and last
-               word have been issued
-STATUS    2    a snapshot copy is running, from the BATCH_END's acceptance to the end of
-               the copy
+STATUS    1    a layer is running, from its acceptance at edge A to edge A+33, or later
+               under back-pressure
+STATUS    2    a snapshot copy is running, from the BATCH_END's acceptance at edge A to
+               edge A+8S+7
 STATUS    3    the snapshot is full, from the end of the copy until its release has reached
-               the core and the release level has returned to zero
+               the core
 ERROR     0    ``UNKNOWN_OPCODE``, a command with an unknown opcode was dropped
 ERROR     1    ``ORDER``, a legal command out of order was dropped
 ERROR     2    ``ROW_INCOMPLETE``, a word 3 found its row's staging incomplete
 ========  ===  ============================================================================
+
+Edges are ``clk_core`` edges, and a bit that changes at an edge is read as
+changed from the next one. Under back-pressure STATUS[1] falls at the edge after
+the transfer of the layer's word 4S-9, when that comes after A+33. It falls at
+least five edges (S = 8) or one edge (S = 7) before the edge that presents the
+layer's last word. STATUS[3] falls at most five ``clk_rd`` edges and then three
+``clk_core`` edges after the ``clk_rd`` edge that takes the release (12.7 ns).
 
 Unlisted bits read as 0. Writing 1 to an ERROR bit clears it, and writing 0
 leaves it. Writes to read-only registers are ignored. LAYER_COUNT counts a
