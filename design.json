@@ -78,6 +78,7 @@
       "+test=commands",
       "+test=resets",
       "+test=reset_sweep",
+      "+test=reset_writes",
       "+test=model +case=s8_clifford",
       "+test=capture"
     ],

@@ -442,11 +442,13 @@ A row commit to a layer that is running            The layer uses each row whole
                                                    command is used new.
 A tableau read while a layer runs                  It returns the committed row.
 A tableau read and a commit of the same row        They cannot meet, because the port carries one request at a time.
-Staged words of two rows interleaved               Each staged word of another row restarts the staging, so the first row's
-                                                   word 3 finds it incomplete and sets ``ROW_INCOMPLETE``.
+Staged words of two rows interleaved               Each staged word of another row restarts the staging, so the first
+                                                   row's word 3 finds it incomplete and sets ``ROW_INCOMPLETE``.
 A SEED write and a BATCH_START                     A seed whose write acknowledge the host has seen before it presents
                                                    the BATCH_START is used. Otherwise the order is free. A SEED write
                                                    inside a batch affects only the next batch start.
+A register reset and a BATCH_START                 The batch loads SEED as the core holds it at the batch start, the
+                                                   written value or the 0 of the reset, and which of the two is free.
 An ERROR bit cleared at the edge that sets it      The bit stays set, so that no error is lost.
 A read of STATUS or a counter while it changes     The read returns the value before or after the change, and the order
                                                    is free.

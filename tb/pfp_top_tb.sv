@@ -451,17 +451,15 @@ module pfp_top_tb;
   int case_correction_index = 0;
   int case_snapshot_base = 0;
 
-  // CORE RESET OF THE MODELS
+  // RESETS OF THE MODELS
+  // SEED, ROW_INCOMPLETE and the staging hold what register writes left, so
+  // only the register reset clears them.
   function automatic void core_reset_models();
     expected_words.delete();
     batch_open_model = 1'b0;
-    seed_model = 32'd0;
-    error_model = 3'b000;
+    error_model = error_model & ROW_INCOMPLETE;
     layer_count_model = 0;
     batch_count_model = 0;
-    stage_layer = -1;
-    stage_row = -1;
-    stage_valid = 3'b000;
     current_layer = -1;
     ambiguous_words = 0;
     for (int s = 0; s < SHOTS; s++) begin
@@ -470,6 +468,14 @@ module pfp_top_tb;
     if (snap_latest_valid) begin
       snap_discarded = 1'b1;
     end
+  endfunction
+
+  function automatic void register_reset_models();
+    seed_model = 32'd0;
+    error_model = error_model & ~ROW_INCOMPLETE;
+    stage_layer = -1;
+    stage_row = -1;
+    stage_valid = 3'b000;
   endfunction
 
   // Rows of a layer as one run used them, from its acceptance t0 to the
@@ -1430,6 +1436,7 @@ module pfp_top_tb;
     @(posedge clk_reg);
     #(REG_PERIOD * (0.15 + 0.01 * random_below(30)));
     rst_reg_n = 1'b0;
+    register_reset_models();
     repeat (cycles) @(posedge clk_reg);
     #(REG_PERIOD * 0.4);
     rst_reg_n = 1'b1;
@@ -1441,6 +1448,7 @@ module pfp_top_tb;
     rst_rd_n = 1'b0;
     rst_reg_n = 1'b0;
     core_reset_models();
+    register_reset_models();
     fork
       begin
         repeat (CORE_RESET_CYCLES) @(posedge clk_core);
@@ -2018,7 +2026,6 @@ module pfp_top_tb;
     int layer;
     int row;
     logic [31:0] value;
-    logic [31:0] seed_before;
     logic [127:0] data;
     logic [127:0] seen;
     logic [127:0] row_before;
@@ -2054,7 +2061,7 @@ module pfp_top_tb;
     ready_mode = READY_HIGH;
     rd_cycles(10);
     if (snap_avail) fail("snap_avail still high after a core reset");
-    reg_check(SEED_ADDRESS, 32'd0, 32'hFFFF_FFFF, "SEED after a core reset");
+    reg_check(SEED_ADDRESS, seed_model, 32'hFFFF_FFFF, "SEED kept through a core reset");
     push_command(layer_command(layer));
     push_command(plain_command(BATCH_END));
     wait_commands(400, "after core reset");
@@ -2075,15 +2082,22 @@ module pfp_top_tb;
     reg_check(ERROR_ADDRESS, {29'd0, ORDER}, 32'hFFFF_FFFF, "ERROR after a layer held across a core reset");
     clear_errors();
 
-    // staging is cleared by a core reset
+    // staging and ROW_INCOMPLETE kept through a core reset, ORDER cleared
+    push_command(layer_command(layer));
+    wait_commands(100, "layer with no batch");
     row = random_checked_row();
-    reg_write(tableau_address(layer, row, 0), random32());
-    reg_write(tableau_address(layer, row, 1), random32());
-    reg_write(tableau_address(layer, row, 2), random32());
+    data = random_row();
+    reg_write(tableau_address(layer, row, 3), data[127:96]);
+    reg_write(tableau_address(layer, row, 0), data[31:0]);
+    reg_write(tableau_address(layer, row, 1), data[63:32]);
+    reg_write(tableau_address(layer, row, 2), data[95:64]);
+    reg_check(ERROR_ADDRESS, {29'd0, ROW_INCOMPLETE | ORDER}, 32'hFFFF_FFFF, "ERROR before a core reset");
     pulse_core_reset(CORE_RESET_CYCLES);
-    reg_write(tableau_address(layer, row, 3), random32());
-    check_row(layer, row, "word 3 after a core reset");
-    reg_check(ERROR_ADDRESS, {29'd0, ROW_INCOMPLETE}, 32'hFFFF_FFFF, "ERROR after word 3 following a core reset");
+    reg_check(ERROR_ADDRESS, {29'd0, ROW_INCOMPLETE}, 32'hFFFF_FFFF, "ERROR after a core reset");
+    reg_write(tableau_address(layer, row, 3), data[127:96]);
+    if (tableau_model[layer][row] != data) fail("bench error: staging model across a core reset");
+    check_row(layer, row, "row staged across a core reset");
+    reg_check(ERROR_ADDRESS, {29'd0, ROW_INCOMPLETE}, 32'hFFFF_FFFF, "ERROR after a row staged across a core reset");
     clear_errors();
 
     // rd reset while reading, with layers running
@@ -2109,7 +2123,6 @@ module pfp_top_tb;
     push_command(plain_command(BATCH_START));
     for (int i = 0; i < 4; i++) push_command(layer_command(layer));
     push_command(plain_command(BATCH_END));
-    seed_before = seed_model;
     value = random32();
     fork
       reg_access(1'b1, SEED_ADDRESS, value, data[31:0], completed);
@@ -2120,11 +2133,7 @@ module pfp_top_tb;
       end
     join
     reg_check(ID_ADDRESS, ID_VALUE, 32'hFFFF_FFFF, "ID read first after a reg reset");
-    reg_read(SEED_ADDRESS, data[31:0]);
-    if (data[31:0] != seed_before && data[31:0] != value) begin
-      fail($sformatf("SEED %h after a reg reset in its write, expected %h or %h", data[31:0], seed_before, value));
-    end
-    seed_model = data[31:0];
+    reg_check(SEED_ADDRESS, seed_model, 32'hFFFF_FFFF, "SEED after a reg reset in its write");
 
     row = random_checked_row();
     row_before = tableau_model[layer][row];
@@ -2140,7 +2149,6 @@ module pfp_top_tb;
         pulse_reg_reset(REG_RESET_CYCLES);
       end
     join
-    stage_valid = 3'b000;
     for (int word = 0; word < 4; word++) begin
       reg_read(tableau_address(layer, row, word), seen[32 * word +: 32]);
     end
@@ -2151,6 +2159,18 @@ module pfp_top_tb;
     wait_commands(800, "reg reset");
     wait_words(200, "reg reset");
     wait_snapshots(5, 1000, "reg reset");
+
+    // staging and ROW_INCOMPLETE cleared by a reg reset
+    row = random_checked_row();
+    data = random_row();
+    reg_write(tableau_address(layer, row, 3), data[127:96]);
+    reg_write(tableau_address(layer, row, 0), data[31:0]);
+    reg_write(tableau_address(layer, row, 1), data[63:32]);
+    reg_write(tableau_address(layer, row, 2), data[95:64]);
+    pulse_reg_reset(REG_RESET_CYCLES);
+    reg_check(ERROR_ADDRESS, 32'd0, 32'hFFFF_FFFF, "ERROR after a reg reset");
+    reg_write(tableau_address(layer, row, 3), data[127:96]);
+    check_row(layer, row, "word 3 after a reg reset");
     check_counts("resets");
   endtask
 
@@ -2241,6 +2261,7 @@ module pfp_top_tb;
               #(REG_PERIOD * 0.3);
               if (which == 0) begin
                 rst_reg_n = 1'b0;
+                register_reset_models();
                 repeat (REG_RESET_CYCLES) @(posedge clk_reg);
                 #(REG_PERIOD * 0.4);
                 rst_reg_n = 1'b1;
@@ -2352,6 +2373,239 @@ module pfp_top_tb;
       check_counts("after all resets");
       clear_errors();
     end
+  endtask
+
+  // WRITES ACROSS A CORE RESET
+  // The pin falls offset ns after the clk_reg edge from which the host raises
+  // reg_req, and stays low for exactly CORE_RESET_CYCLES rising edges of
+  // clk_core. ack_phase is where the host saw reg_ack: 0 before the fall, 1
+  // while the pin was low, 2 after the rise. The caller applies the write.
+  localparam int REQUEST_LEAD = 2;
+
+  real core_edge_time = 0.0;
+
+  always @(posedge clk_core) core_edge_time = $realtime;
+
+  task automatic write_across_core_reset(logic [13:0] address, logic [31:0] data, real offset,
+                                         output bit completed, output int ack_phase);
+    logic [31:0] unused;
+    real start;
+    real fall_time;
+    real rise_time;
+
+    @(posedge clk_reg);
+    start = $realtime;
+    fork
+      begin
+        reg_cycles(REQUEST_LEAD);
+        reg_access(1'b1, address, data, unused, completed);
+      end
+      begin
+        #(REG_PERIOD * (REQUEST_LEAD + 1) + offset);
+
+        // A fall within 30 ps of a clk_core rising edge is moved 60 ps later,
+        // so that the number of edges with the pin low is exact.
+        if ($realtime - core_edge_time < 0.03 || core_edge_time + core_period - $realtime < 0.03) begin
+          #0.06;
+        end
+        rst_core_n = 1'b0;
+        core_reset_models();
+        fall_time = $realtime;
+        repeat (CORE_RESET_CYCLES) @(posedge clk_core);
+        #(core_period * 0.4);
+        rst_core_n = 1'b1;
+        rise_time = $realtime;
+      end
+    join
+
+    if (request_time - HOST_SKEW - start > REG_PERIOD * (REQUEST_LEAD + 1) + 0.002) begin
+      fail("bench error: a request across a core reset rose late");
+    end
+    ack_phase = 0;
+    if (!completed) begin
+      fail($sformatf("no reg_ack for a write to %h across a core reset at %0.4f ns", address, offset));
+    end else if (ack_time > rise_time) begin
+      ack_phase = 2;
+    end else if (ack_time > fall_time) begin
+      ack_phase = 1;
+    end
+    core_cycles(20);
+  endtask
+
+  function automatic string ack_phase_name(int ack_phase);
+    case (ack_phase)
+      0: return "before the fall";
+      1: return "while the pin was low";
+      default: return "after the rise";
+    endcase
+  endfunction
+
+  // SEED written in every quarter core period of its handshake
+  task automatic seed_across_core_reset(real first_offset, int offsets);
+    int writes [3] = '{0, 0, 0};
+    int lost [3] = '{0, 0, 0};
+    logic [31:0] value;
+    logic [31:0] seen;
+    real offset;
+    bit completed;
+    int ack_phase;
+
+    for (int step = 0; step < offsets; step++) begin
+      offset = first_offset + step * core_period / 4.0;
+      do begin
+        value = random32();
+      end while (value == 32'd0 || value == seed_model);
+      write_across_core_reset(SEED_ADDRESS, value, offset, completed, ack_phase);
+      if (!completed) continue;
+      apply_write(SEED_ADDRESS, value);
+      writes[ack_phase]++;
+      reg_read(SEED_ADDRESS, seen);
+      if (seen != value) begin
+        lost[ack_phase]++;
+        fail($sformatf("SEED %h after a core reset at %0.4f ns in its write of %h, acknowledge seen %s",
+                       seen, offset, value, ack_phase_name(ack_phase)));
+      end
+    end
+    note($sformatf("SEED across a core reset at %0d offsets: lost in %0d of %0d with the acknowledge before the fall, %0d of %0d while the pin was low, %0d of %0d after the rise",
+                   offsets, lost[0], writes[0], lost[1], writes[1], lost[2], writes[2]));
+  endtask
+
+  // Word 2 of a row across the reset, words 0 and 1 before it, word 3 after
+  task automatic staging_across_core_reset(int layer, real first_offset, int offsets, int quarters);
+    int lost = 0;
+    logic [127:0] data;
+    logic [31:0] error;
+    real offset;
+    bit completed;
+    int ack_phase;
+    int row;
+
+    for (int step = 0; step < offsets; step += quarters) begin
+      offset = first_offset + step * core_period / 4.0;
+      row = random_checked_row();
+      do begin
+        data = random_row();
+      end while (data == tableau_model[layer][row]);
+      reg_write(tableau_address(layer, row, 0), data[31:0]);
+      reg_write(tableau_address(layer, row, 1), data[63:32]);
+      write_across_core_reset(tableau_address(layer, row, 2), data[95:64], offset, completed, ack_phase);
+      if (!completed) continue;
+      apply_write(tableau_address(layer, row, 2), data[95:64]);
+      reg_write(tableau_address(layer, row, 3), data[127:96]);
+      reg_read(ERROR_ADDRESS, error);
+      if (error != {29'd0, error_model}) begin
+        lost++;
+        fail($sformatf("ERROR %h after word 3 of a row whose word 2 met a core reset at %0.4f ns, acknowledge seen %s",
+                       error, offset, ack_phase_name(ack_phase)));
+        clear_errors();
+      end
+      check_row(layer, row, $sformatf("row whose word 2 met a core reset at %0.4f ns", offset));
+    end
+    note($sformatf("staging across a core reset: %0d offsets, %0d rows not committed", (offsets + quarters - 1) / quarters, lost));
+  endtask
+
+  // Word 3 across the reset: written, not written with ROW_INCOMPLETE, or
+  // written and then issued again, which sets ROW_INCOMPLETE. The last two
+  // follow a cut commit, whose acknowledge comes after the rise.
+  task automatic commit_across_core_reset(int layer, real first_offset, int offsets, int quarters);
+    int outcomes [3] = '{0, 0, 0};
+    logic [127:0] data;
+    logic [127:0] previous;
+    logic [127:0] seen;
+    logic [31:0] error;
+    real offset;
+    bit completed;
+    bit incomplete;
+    int ack_phase;
+    int row;
+
+    for (int step = 0; step < offsets; step += quarters) begin
+      offset = first_offset + step * core_period / 4.0;
+      row = random_checked_row();
+      previous = tableau_model[layer][row];
+      do begin
+        data = random_row();
+      end while (data == previous);
+      for (int word = 0; word < 3; word++) begin
+        reg_write(tableau_address(layer, row, word), data[32 * word +: 32]);
+      end
+      write_across_core_reset(tableau_address(layer, row, 3), data[127:96], offset, completed, ack_phase);
+      if (!completed) continue;
+      stage_valid = 3'b000;
+      reg_read(ERROR_ADDRESS, error);
+      incomplete = error[2];
+      if (((error ^ {29'd0, error_model}) & 32'hFFFF_FFFB) != 32'd0) begin
+        fail($sformatf("ERROR %h after a word 3 across a core reset", error));
+      end
+      for (int word = 0; word < 4; word++) begin
+        reg_read(tableau_address(layer, row, word), seen[32 * word +: 32]);
+      end
+      if (seen != data && seen != previous) begin
+        fail($sformatf("row %0d written in part after a core reset at %0.4f ns in its word 3", row, offset));
+      end else if (seen == previous && !incomplete) begin
+        fail($sformatf("row %0d not written and no ROW_INCOMPLETE after a core reset at %0.4f ns in its word 3, acknowledge seen %s",
+                       row, offset, ack_phase_name(ack_phase)));
+      end else if (ack_phase < 2 && (seen != data || incomplete)) begin
+        fail($sformatf("row %0d %s and ERROR %h after a core reset at %0.4f ns in its word 3, acknowledge seen %s",
+                       row, (seen == data) ? "written" : "not written", error, offset, ack_phase_name(ack_phase)));
+      end else if (seen == data) begin
+        outcomes[incomplete ? 2 : 0]++;
+      end else begin
+        outcomes[1]++;
+      end
+      commit_row(layer, row, seen);
+      if (incomplete) begin
+        error_model = error_model | ROW_INCOMPLETE;
+        reg_write(ERROR_ADDRESS, {29'd0, ROW_INCOMPLETE});
+      end
+    end
+    note($sformatf("word 3 across a core reset: %0d offsets, row written %0d, not written %0d, written and ROW_INCOMPLETE %0d",
+                   (offsets + quarters - 1) / quarters, outcomes[0], outcomes[1], outcomes[2]));
+  endtask
+
+  // TEST: REGISTER WRITES ACROSS A CORE RESET
+  // The sweep starts with a reset that ends before reg_req rises and stops a
+  // clk_reg period after an undisturbed handshake has ended. Resets of the
+  // other domains and commands stay off meanwhile.
+  task automatic test_reset_writes();
+    int layer;
+    int offsets;
+    int target;
+    real start;
+    real handshake;
+    real first_offset;
+
+    choose_checked_rows();
+    layer = random_below(LAYERS);
+    load_layer(layer);
+    reader_mode = READER_NORMAL;
+    reader_shots = 8;
+
+    // undisturbed handshake length
+    @(posedge clk_reg);
+    start = $realtime;
+    reg_write(SEED_ADDRESS, random32());
+    handshake = $realtime - HOST_SKEW - start - REG_PERIOD;
+    first_offset = -(CORE_RESET_CYCLES + 1) * core_period;
+    offsets = int'((handshake + REG_PERIOD - first_offset) / (core_period / 4.0)) + 1;
+    note($sformatf("undisturbed handshake %0.3f ns, %0d offsets from %0.4f ns", handshake, offsets, first_offset));
+
+    seed_across_core_reset(first_offset, offsets);
+    target = snapshots_read + 1;
+    run_batch('{layer, layer}, "seed written across a core reset");
+    wait_words(200, "seed written across a core reset");
+    wait_snapshots(target, 1000, "seed written across a core reset");
+
+    // The row sweeps step three quarters of a core period to save time, and
+    // their falls still take all four quarters of the core clock.
+    staging_across_core_reset(layer, first_offset, offsets, 3);
+    commit_across_core_reset(layer, first_offset, offsets, 3);
+    target = snapshots_read + 1;
+    reg_write(SEED_ADDRESS, random32());
+    run_batch('{layer, layer}, "rows written across a core reset");
+    wait_words(200, "rows written across a core reset");
+    wait_snapshots(target, 1000, "rows written across a core reset");
+    check_counts("writes across a core reset");
   endtask
 
   // TEST: CAPTURE MODE
@@ -2466,6 +2720,7 @@ module pfp_top_tb;
       "commands": limit = 70000.0;
       "resets": limit = 30000.0;
       "reset_sweep": limit = 90000.0;
+      "reset_writes": limit = 150000.0;
       "model": limit = 100000.0;
       "capture": limit = 40000.0;
       default: limit = 1000.0;
@@ -2488,6 +2743,7 @@ module pfp_top_tb;
       "commands": test_commands();
       "resets": test_resets();
       "reset_sweep": test_reset_sweep();
+      "reset_writes": test_reset_writes();
       "model": test_model();
       "capture": test_capture();
       default: fail($sformatf("unknown test %s", test_name));
