@@ -3,7 +3,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${1:-$root/build/mutants}
-proofs=${PROOFS:-"reg_port_read_data pulse_merge_tag_valid tile_twirl_gate_clock"}
+proofs=${PROOFS:-"reg_port_read_data pulse_merge_tag_valid tile_twirl_gate_clock sequencer_groups_idle"}
 failed=0
 
 if ! command -v sby > /dev/null || ! command -v patch > /dev/null; then
