@@ -291,11 +291,11 @@ top pin order      The north and west edges of the top's LEF hold their pins
 Open items
 ==========
 
-- The top is not signed off. The release build misses setup at SS into
-  the row inputs of tile 7 by 12.6 ps, hold at FF in the test modes from
-  ``cmd_valid`` by 18.9 ps, and the port skew of the port registers of
-  the pulse merge and the sequencer (101.0 ps against 44.4 ps). The README
-  and ``signoff/pending`` give the current figures.
+- The top is not signed off. Its latest build meets setup in every mode
+  and hold in ``func``, and misses hold at FF in the test modes from tile
+  0's readout into the pulse merge by 18.1 ps and the port skew of five
+  sequencer registers (67.2 ps against 44.4 ps). The README and
+  ``signoff/pending`` give the current figures.
 - The IR figures rest on the given SRAM powers and on typical-only SRAM
   views, so they are estimates.
 - The top's timing views are written for the functional mode only.

@@ -48,6 +48,7 @@ run                        commit    stage reached  WNS (ps)   TNS     hold     
 ``tile-place-2`` (w)       91cee09   global route   +89.5      0       met (b)    0         n/a    n/a
 ``top-route-19`` (x)       9eb4e31   sign-off FAIL  -12.6      -31     -18.9      0         0      4,749 um2
 ``top-cts-3`` (y)          cbcfa4b   global route   -16.7      -84342  -20.0      0         n/a    n/a
+``top-route-20`` (z)       8181a5c   sign-off OPEN  +5.1       0       -18.1      0         0      4,663 um2
 =========================  ========  =============  =========  ======  =========  ========  =====  ===========
 
 The top's cell area leaves out the 18 macros. (b) hold as repaired by the
@@ -135,3 +136,7 @@ out-of-memory killer beside a second sign-off run (with ``--release``), whose
 in copies of its build folder at ``cbcfa4b``: as committed and with faster
 arrival updates (not committed then); both repeat the release build's
 figures to global route.
+(z) ``make signoff`` from a fresh build folder on a clean clone with the
+register reset rule of ``22a9c4f``: the tile's stages at ``525c2e4``, the
+top's at ``5dd91ef``, the sign-off runs at ``8181a5c``; hold misses only in
+the test modes at FF, on a path that the ECO's clock gate balance made.

@@ -12,97 +12,100 @@ snapshot SRAMs.
 
 <img src="runs/pictures/pfp_top_routed_small.png" alt="routed pfp_top" height="300"> <img src="runs/pictures/pfp_tile_routed_small.png" alt="routed pfp_tile" height="300">
 
-The routed top of release 1.0 after its ECO and threshold stage (left, M7 to M9 hidden) and the routed tile (right).
+The routed top of `top-route-20` after its ECO and threshold stage (left, M7 to M9 hidden) and the routed tile (right).
 
 ## Status
 
-Release 1.0 (tag `v1.0`) is **not signed off**. The tile passes its whole
-sign-off run. The top misses setup and hold by a few picoseconds and the
-port skew of its late port registers. `runs/release-1.0.rst` is the
-release record.
+The design is **not signed off**. At this commit the tile passes its whole
+sign-off run, and the top's run leaves open one hold miss in the test
+modes and the port skew of five port registers. Release 1.0 (tag `v1.0`,
+`runs/release-1.0.rst`) is the last release. The RTL has changed since in
+one point, the register reset rule of `22a9c4f`, so the release's layout
+is not that of this commit.
 
-The release build is `top-route-19` (`runs/top-route-19.rst`): `make -j2
-signoff` on a clean clone in a build folder that started empty, begun at
-`91cee09` and finished at `9eb4e31`, whose stages ahead of the threshold
-stage are the same. Commits after `9eb4e31` up to the tag change only
-documents, run records and `runs/signoff.csv`. Its verdicts:
+The build of this commit is `top-route-20` (`runs/top-route-20.rst`): a
+clean clone in a build folder that started empty, the tile's stages at
+`525c2e4`, the top's from synthesis at `5dd91ef`, then `make -j2 signoff`
+at `8181a5c`. The commits in between change the bench, the mutant proofs
+and documents only, and no stage ran twice. Its verdicts:
 
-- `SIGNOFF PASS pfp_tile: 27 passed`, and the same with `--release`.
-- `SIGNOFF FAIL pfp_top: 26 passed; failed: routing, record; open: slack,
-  clocks` in `make signoff`, where the out-of-memory killer stopped one
-  router check of `routing` while a second run judged the same layout;
-  with `--release`, `SIGNOFF FAIL pfp_top: 27 passed; failed: slack,
-  clocks, record`, with `routing` passed. `record` failed on the figures
-  of `top-route-17` that `runs/signoff.csv` still held.
+- `SIGNOFF PASS pfp_tile: 27 passed`.
+- `SIGNOFF OPEN pfp_top (not signed off): 28 passed; open: slack,
+  clocks`.
 
 The top's misses, each in `signoff/pending`:
 
-- setup -12.6 ps at SS in `func` on 6 row inputs of tile 7 from tap 3;
-- hold -18.9 ps at FF in `shift` and `capture` from `cmd_valid` into the
-  sequencer (36 endpoints), -7.5 ps at FF in `func`, -7.4 ps at SS from the
-  read data of tableau bank 2 (an estimate, since the SRAM view is typical
-  only) and -1.4 ps at TT;
-- port skew at SS: 28 of 543 port registers more than 44.4 ps from the
-  `clk_core` mean, the worst `u_pulse_merge.valid_a` at +101.0 ps.
+- hold -18.1 ps at FF in `shift` and `capture` from tile 0's readout into
+  the pulse merge's gather registers (10 endpoints). The ECO delays the
+  gather registers' clock gate for `func` at SS, and the threshold stage
+  that repairs hold after it reads only `func`. Setup passes in every mode
+  (+5.1 ps at SS), and so does hold in `func` (+1.4 ps at FF).
+- port skew at SS: 5 of 543 port registers more than 44.4 ps from the
+  `clk_core` mean, the worst `u_sequencer.lookahead_layer[1]` at +67.2 ps.
 
-The ECO's repair had estimated -10.9 ps of setup and +2.0 ps of hold; its
-new clock and hold buffers were timed on wire loads, and routed they came
-out 26.6 ps and 75.4 ps worse. The threshold stage then took setup from
--37.5 to -12.6 ps and hold from -73.4 to -7.5 ps without moving a wire.
 Earlier well-founded attempts missed too: `top-route-15` (setup -2.9 ps,
-hold -4.0 ps, 40 slew pins) and `top-route-17` (setup -32.2 ps, hold
--26.1 ps, port skew 80.5 ps). `top-route-7` and `top-route-9` passed on
-older tile views.
+hold -4.0 ps, 40 slew pins), `top-route-17` (setup -32.2 ps, hold -26.1
+ps, port skew 80.5 ps) and the release build `top-route-19` (setup -12.6
+ps, hold -18.9 ps, port skew 101.0 ps). `top-route-7` and `top-route-9`
+passed on older tile views.
 
-Figures below come from `top-route-19` at `9eb4e31` (its sign-off runs and
-its own checks), except where a row names another run. A clean clone of
-`9eb4e31` passed `make ci` (through `.ci/run`) with an empty home folder in
-44 minutes, beside the release build's simulations.
+Figures below come from `top-route-20` (its sign-off runs and its own
+checks), except where a row names another run. A clean clone of `8181a5c`
+passed `make ci` (through `.ci/run`) with an empty home folder in 30
+minutes, beside the build's detailed route.
 
 | target (specification) | measured | run |
 |---|---|---|
-| one layer per 32 cycles | `layer_cycles` 32 | sign-off bench, sustained run, `top-route-19` |
-| first correction word within 11 core cycles | `first_word_latency` 7 | sign-off bench, sustained run, `top-route-19` |
-| tile about 21,000 cells | 20,516 synthesized, 19,464 logic cells routed | `tile-route-1`, again in `top-route-19` |
-| top about 20,300 own cells | 19,765 synthesized cells with the 18 macros, 18,665 routed without buffers and ties; 174,377 cells over both levels | `top-route-19` |
-| tile die at most 6,100 um2 | 6,036.8 um2 (49.14 x 122.85 um) | tile sign-off, `top-route-19` |
-| top die at most 107,000 um2 | 106,286.1 um2 (146.448 x 725.76 um) | top sign-off goals, `top-route-19` |
-| 888.8 ps at SS, tile, every mode | setup +33.4 ps, hold +8.4 ps at FF | tile sign-off, `top-route-19` |
-| 888.8 ps at SS, top, every mode | setup -12.6 ps at SS on 6 row inputs of tile 7; hold -18.9 ps at FF in the test modes from `cmd_valid`, -7.5 ps at FF in `func` | top sign-off, `top-route-19` (open) |
-| port skew at most 44.4 ps | tile passes; top 101.0 ps at SS on `u_pulse_merge.valid_a`, 28 of 543 port registers over | sign-off clocks, `top-route-19` (open) |
+| one layer per 32 cycles | `layer_cycles` 32 | sign-off bench, sustained run, `top-route-20` |
+| first correction word within 11 core cycles | `first_word_latency` 7 | sign-off bench, sustained run, `top-route-20` |
+| tile about 21,000 cells | 20,516 synthesized, 19,464 logic cells routed | `tile-route-1`, again in `top-route-20` |
+| top about 20,300 own cells | 19,633 synthesized cells with the 18 macros, 18,507 routed without buffers and ties; 174,219 cells over both levels | `top-route-20` |
+| tile die at most 6,100 um2 | 6,036.8 um2 (49.14 x 122.85 um) | tile sign-off, `top-route-20` |
+| top die at most 107,000 um2 | 106,286.1 um2 (146.448 x 725.76 um) | top sign-off goals, `top-route-20` |
+| 888.8 ps at SS, tile, every mode | setup +33.4 ps, hold +8.4 ps at FF | tile sign-off, `top-route-20` |
+| 888.8 ps at SS, top, every mode | setup +5.1 ps at SS; hold +1.4 ps at FF in `func`, -18.1 ps at FF in the test modes from tile 0's readout | top sign-off, `top-route-20` (open) |
+| port skew at most 44.4 ps | tile passes; top 67.2 ps at SS on `u_sequencer.lookahead_layer[1]`, 5 of 543 port registers over | sign-off clocks, `top-route-20` (open) |
 | tile utilization 54% | 53.7% placed, 58.2% routed with the tree and hold buffers | `tile-place-1`, `tile-route-1` |
-| gaps between tiles at most 10 um | 4.06 um | `top-check`, `top-route-19` |
-| SLVT at most 28% of cells | tile 0.42% (91 of 21,479); top 3.26% (1,043 of 32,016) | `checks/slvt_share.tcl`, `top-route-19` |
-| static IR, tile share 0.4% | 0.231% VDD, 0.221% VSS (workload) | tile sign-off, `top-route-19` |
-| static IR, top share 2.0% | workload 1.743% VDD, 1.869% VSS (estimate) | top sign-off `ir`, `top-route-19` |
+| gaps between tiles at most 10 um | 4.06 um | `top-check`, `top-route-20` |
+| SLVT at most 28% of cells | tile 0.42% (91 of 21,479); top 1.72% (538 of 31,215) | `checks/slvt_share.tcl`, `top-route-20` |
+| static IR, tile share 0.4% | 0.231% VDD, 0.221% VSS (workload) | tile sign-off, `top-route-20` |
+| static IR, top share 2.0% | workload 1.735% VDD, 1.856% VSS (estimate) | top sign-off `ir`, `top-route-20` |
 | static IR, both loads at 1.25 times, levels added, 3% | 2.239% VDD, 2.395% VSS (tile at its shift load, top at its workload; estimates); shift load alone: tile 0.052%/0.051%, top 0.679%/1.950% | `checks/ir_table.py`, `checks/shift_ir.tcl` on `top-route-17` |
-| hold buffers under 8% of cell area | tile 3.81% (1,708 cells); top 6.13% (3,961 hold cells, 291.0 of 4,749.1 um2) | `checks/hold_buffer_area.tcl`, `top-route-19` |
-| power | 91.96 mW at TT on the workload (estimate, SRAMs at the given powers) | top sign-off `power`, `top-route-19` |
-| coverage 90% of lines and branches | 100% of lines and 99.5% of branches at the top | top sign-off coverage, `top-route-19` |
-| mutants caught | tile 30 of 30; top 29 of 30, the three survivors proved equivalent at the ports | sign-off mutants, `tests/mutants`, `top-route-19` |
-| DRC, LVS, routing | 0 DRC markers at both levels; LVS and routing pass (the top's routing check with `--release`, see below) | sign-off, `top-route-19` |
-| shift with the real stagger, every chain | routed tile 4 chains, 3,597 bits (`top-route-19`); routed top 39 chains, 35,443 bits (`top-route-17`) | `tests/shift/run.sh` |
-| capture, one clock a pattern | every scan clock alone, 3,527 flops checked in the tile (`top-route-19`) and 34,094 at the top (`top-route-17`) | `tests/capture/run.sh` |
+| hold buffers under 8% of cell area | tile 3.81% (1,708 cells); top 5.55% (3,532 hold cells, 258.6 of 4,662.9 um2) | `checks/hold_buffer_area.tcl`, `top-route-20` |
+| power | 91.47 mW at TT on the workload (estimate, SRAMs at the given powers) | top sign-off `power`, `top-route-20` |
+| coverage 90% of lines and branches | 100% of lines and 99.5% of branches at the top | top sign-off coverage, `top-route-20` |
+| mutants caught | tile 30 of 30; top 29 of 30 and 17 of 20 in control logic, the four survivors proved equivalent at the ports | sign-off mutants, `tests/mutants`, `top-route-20` |
+| DRC, LVS, routing | 0 DRC markers at both levels; LVS and routing pass | sign-off, `top-route-20` |
+| shift with the real stagger, every chain | routed tile 4 chains, 3,597 bits (`top-route-20`); routed top 39 chains, 35,443 bits (`top-route-17`) | `tests/shift/run.sh` |
+| capture, one clock a pattern | every scan clock alone, 3,527 flops checked in the tile (`top-route-20`) and 34,094 at the top (`top-route-17`) | `tests/capture/run.sh` |
 
 What is closed:
 
 - Specification, interface, integration notes and the review table (`doc/`).
 - Reference model with the twirl statistics (`model/`).
-- RTL of both levels. Two changes since the freeze at `c8b990b` have
+- RTL of both levels. Three changes since the freeze at `c8b990b` have
   reasons on record: the correction output stage with two gated output
   registers that take turns, so that `corr_ready` reaches only a select
-  and two valid flags (a -2.9 ps setup miss on `top-route-15`), and a copy
+  and two valid flags (a -2.9 ps setup miss on `top-route-15`), a copy
   of the core reset on `clk_rd` that closes the snapshot port at once
-  (`runs/function-3.rst`).
-- Self-checking top testbench of nine runs and a tile bench of four runs,
-  written from the specification; coverage 100% at both levels. The reset
-  sweep tries a snapshot read and release at each `clk_rd` edge of a core
-  reset.
-- The three mutant survivors at the top are proved equivalent at the ports
-  under the protocol (`tests/mutants`, SymbiYosys).
+  (`runs/function-3.rst`), and SEED, `ROW_INCOMPLETE` and the tableau
+  staging kept through a core reset and cleared by the register reset
+  (`22a9c4f`, `runs/top-route-20.rst`), since a register write's
+  acknowledge can reach the host after a core reset has begun.
+- Self-checking top testbench of ten runs and a tile bench of four runs,
+  written from the specification; coverage 100% of lines at both levels.
+  The reset sweep tries a snapshot read and release at each `clk_rd` edge
+  of a core reset, and the register write sweep pulses a minimum core
+  reset at 235 offsets a quarter core period apart across a SEED write,
+  and at 79 offsets across a staged word and a word 3.
+- The four mutant survivors at the top are proved equivalent at the ports
+  under the protocol (`tests/mutants`, SymbiYosys). Sign-off's own proof
+  sets survivor 90 aside on the RTL before `22a9c4f` and stops undecided
+  on this one, so it counts as a survivor there.
 - The tile: routed, GDS and `SIGNOFF PASS` in `func`, `shift` and
-  `capture` with the die area goal, with and without `--release`, in the
-  release build `top-route-19`.
+  `capture` with the die area goal, in `top-route-20`, and with and
+  without `--release` in the release build `top-route-19`, whose tile
+  layout `top-route-20` repeats to the last digit.
 - Hand-off views of both levels (`make views`): GDS, LEF, Liberty at SS and
   FF written one corner a session, netlist, SPEF per corner, SDC per mode,
   each read back, and the top's LEF pin order checked against the
@@ -113,29 +116,32 @@ What is closed:
 - The flow's global route repair on layer capacitances fitted to sign-off's
   extraction (`runs/top-rc-1.rst`).
 - The own checks (`make own-checks`), each seen to fail once on a bad
-  input. On `top-route-19` these pass: SLVT share, hold-buffer area, tile
-  utilization, tile gaps, the four-state reset check and the mutant
-  proofs, and the views (`make views`) are built and read back.
-  Flat timing and the phase-boundary hold fail on the same paths as
-  sign-off. The top's shift and capture simulations and the IR table of
-  both loads had not finished on the release build when it was tagged;
-  their figures below are from `top-route-17`.
+  input. On `top-route-20` these pass: SLVT share, hold-buffer area, tile
+  utilization, tile gaps, the four-state reset check, the four mutant
+  proofs and the tile's shift and capture simulations, and the views
+  (`make views`) are built and read back. Flat timing passes
+  `func` at SS and FF and fails the test modes at FF, and the
+  phase-boundary hold fails from pair 0 into the top, both on sign-off's
+  path. The top's shift and capture simulations and the IR table of both
+  loads had not finished on `top-route-20` when this commit was made;
+  their figures above are from `top-route-17`.
 - Chain descriptions in `scan/` (`make chains`): no chain crosses a phase,
   so no lockup latch is placed.
 - The lock's limits, copied into `signoff/` (`signoff lock` passes).
 
 What is open:
 
-- The top's sign-off (`top-route-19`): setup, hold and port skew as in
-  the status above. The routed top reaches its ECO with no slew violation
-  but 47 ps of setup and 43 ps of hold from the bars, and the ECO's
-  buffers, timed on wire loads, lose 27 ps of setup and 75 ps of hold once
-  routed. The threshold stage recovers most of that without moving a wire.
-- The top's `record` check failed in the release build, since
-  `runs/signoff.csv` still held the figures of `top-route-17` (setup
-  -32.2 ps against -12.6 ps). The file now holds the figures that the
-  release build's top sign-off run printed, copied from its output, not
-  written by a run with `--record`.
+- The top's sign-off (`top-route-20`): the test-mode hold miss and the
+  port skew in the status above. The ECO's buffers are still timed on wire
+  loads, and routed its layout read -96.7 ps of setup and -22.1 ps of hold
+  on sign-off's parasitics against its own estimate of -7.3 and +2.0 ps.
+  The threshold stage closes that in `func` without moving a wire, but it
+  does not read the test modes, and the ECO's clock gate balance does not
+  check them either.
+- `runs/signoff.csv` holds the figures that the release build's top
+  sign-off run printed, copied from its output, not written by a run with
+  `--record`. `top-route-20`'s figures lie within its 2% (setup within
+  17.7 ps of the period's 17.8 ps), so `record` passed on them.
 - The tree stage's edits are not pruned, the test-mode trees are balanced
   at SS only, the ECO still routes every net again, and the tile's
   placement items (west strip, chain order) are not done. These are listed
@@ -179,6 +185,13 @@ Known weaknesses, found by reading the results and the RTL, not yet acted on:
   the stage's estimate undercounts (`runs/top-route-16.rst`).
 - A `reg_req` still high when `rst_reg_n` ends is taken as a new request, so
   the host must drop it during that reset.
+- SEED, `ROW_INCOMPLETE` and the tableau staging are defined only after a
+  register reset, since the core reset keeps them. A power-up must assert
+  `rst_reg_n` as the interface specification says.
+- A word 3 whose commit a core reset cuts after its SRAM write is issued
+  again and sets `ROW_INCOMPLETE`, although the row was written. The host
+  cannot tell this from a row left unwritten without reading it back, so it
+  writes the row again.
 - Mutant 91 of the tile is caught only by the tile bench, which does not
   count at a release.
 
