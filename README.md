@@ -27,7 +27,8 @@ The build of this commit is `top-route-20` (`runs/top-route-20.rst`): a
 clean clone in a build folder that started empty, the tile's stages at
 `525c2e4`, the top's from synthesis at `5dd91ef`, then `make -j2 signoff`
 at `8181a5c`. The commits in between change the bench, the mutant proofs
-and documents only, and no stage ran twice. Its verdicts:
+and documents only, and those after `8181a5c` documents only, so no stage
+ran twice. Its verdicts:
 
 - `SIGNOFF PASS pfp_tile: 27 passed`.
 - `SIGNOFF OPEN pfp_top (not signed off): 28 passed; open: slack,
@@ -140,8 +141,9 @@ What is open:
   check them either.
 - `runs/signoff.csv` holds the figures that the release build's top
   sign-off run printed, copied from its output, not written by a run with
-  `--record`. `top-route-20`'s figures lie within its 2% (setup within
-  17.7 ps of the period's 17.8 ps), so `record` passed on them.
+  `--record`. `top-route-20`'s figures lie within its 2%, setup having
+  moved 17.7 ps of the 17.8 ps that 2% of the period allows, so `record`
+  passed on them.
 - The tree stage's edits are not pruned, the test-mode trees are balanced
   at SS only, the ECO still routes every net again, and the tile's
   placement items (west strip, chain order) are not done. These are listed
