@@ -162,7 +162,8 @@ had ended:
 - passed: SLVT share (tile 0.42%, top 1.72% of cells), hold-buffer area
   (tile 3.81%, top 5.55% of cell area), the four-state reset check
   (``XCHECK PASS``), the four mutant proofs (``MUTANT PROOFS PASS``), the
-  tile's shift simulation (``SHIFT PASS: 4 chains, 3597 bits``) and its
+  shift simulations of the tile (``SHIFT PASS: 4 chains, 3597 bits``) and
+  the top (``SHIFT PASS: 39 chains, 35443 bits``, over an hour), the tile's
   capture patterns (``CAPTURE PASS``, 3,527 flops), and the views of both
   levels, each read back (LEF, Liberty, netlist, SDC per mode, the top's
   pin order);
@@ -171,9 +172,9 @@ had ended:
   sign-off's path (hold -18.49 ps);
 - the phase-boundary hold holds from the top into every pair and fails
   from pair 0 into the top by 18.1 ps at FF, the same path;
-- not finished when the run record was written: the top's shift and
-  capture simulations (over 50 minutes in), and so the IR table of both
-  loads, which reads the shift activity.
+- not finished when the run record was written: the top's capture
+  simulation (over an hour in), and so the IR table of both loads, which
+  follows the own checks.
 
 =========================  =================  =================
 figure                     ``top-route-19``   ``top-route-20``

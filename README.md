@@ -77,7 +77,7 @@ minutes, beside the build's detailed route.
 | coverage 90% of lines and branches | 100% of lines and 99.5% of branches at the top | top sign-off coverage, `top-route-20` |
 | mutants caught | tile 30 of 30; top 29 of 30 and 17 of 20 in control logic, the four survivors proved equivalent at the ports | sign-off mutants, `tests/mutants`, `top-route-20` |
 | DRC, LVS, routing | 0 DRC markers at both levels; LVS and routing pass | sign-off, `top-route-20` |
-| shift with the real stagger, every chain | routed tile 4 chains, 3,597 bits (`top-route-20`); routed top 39 chains, 35,443 bits (`top-route-17`) | `tests/shift/run.sh` |
+| shift with the real stagger, every chain | routed tile 4 chains, 3,597 bits; routed top 39 chains, 35,443 bits | `tests/shift/run.sh`, `top-route-20` |
 | capture, one clock a pattern | every scan clock alone, 3,527 flops checked in the tile (`top-route-20`) and 34,094 at the top (`top-route-17`) | `tests/capture/run.sh` |
 
 What is closed:
@@ -119,13 +119,13 @@ What is closed:
 - The own checks (`make own-checks`), each seen to fail once on a bad
   input. On `top-route-20` these pass: SLVT share, hold-buffer area, tile
   utilization, tile gaps, the four-state reset check, the four mutant
-  proofs and the tile's shift and capture simulations, and the views
-  (`make views`) are built and read back. Flat timing passes
+  proofs, the shift simulations of both levels and the tile's capture
+  patterns, and the views (`make views`) are built and read back. Flat timing passes
   `func` at SS and FF and fails the test modes at FF, and the
   phase-boundary hold fails from pair 0 into the top, both on sign-off's
-  path. The top's shift and capture simulations and the IR table of both
-  loads had not finished on `top-route-20` when this commit was made;
-  their figures above are from `top-route-17`.
+  path. The top's capture simulation and the IR table of both loads had
+  not finished on `top-route-20` when this commit was made; their figures
+  above are from `top-route-17`.
 - Chain descriptions in `scan/` (`make chains`): no chain crosses a phase,
   so no lockup latch is placed.
 - The lock's limits, copied into `signoff/` (`signoff lock` passes).
