@@ -172,6 +172,8 @@ had ended:
   sign-off's path (hold -18.49 ps);
 - the phase-boundary hold holds from the top into every pair and fails
   from pair 0 into the top by 18.1 ps at FF, the same path;
+- the shift-load drop passed at both levels (tile 0.050% VDD and
+  0.063% VSS, top 0.683% and 1.937%, estimates);
 - not finished when the run record was written: the top's capture
   simulation (over an hour in), and so the IR table of both loads, which
   follows the own checks.

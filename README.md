@@ -71,7 +71,8 @@ minutes, beside the build's detailed route.
 | SLVT at most 28% of cells | tile 0.42% (91 of 21,479); top 1.72% (538 of 31,215) | `checks/slvt_share.tcl`, `top-route-20` |
 | static IR, tile share 0.4% | 0.231% VDD, 0.221% VSS (workload) | tile sign-off, `top-route-20` |
 | static IR, top share 2.0% | workload 1.735% VDD, 1.856% VSS (estimate) | top sign-off `ir`, `top-route-20` |
-| static IR, both loads at 1.25 times, levels added, 3% | 2.239% VDD, 2.395% VSS (tile at its shift load, top at its workload; estimates); shift load alone: tile 0.052%/0.051%, top 0.679%/1.950% | `checks/ir_table.py`, `checks/shift_ir.tcl` on `top-route-17` |
+| static IR, both loads at 1.25 times, levels added, 3% | 2.239% VDD, 2.395% VSS (tile at its shift load, top at its workload; estimates) | `checks/ir_table.py` on `top-route-17` |
+| static IR, shift load alone | tile 0.050% VDD, 0.063% VSS; top 0.683% VDD, 1.937% VSS (estimates) | `checks/shift_ir.tcl`, `top-route-20` |
 | hold buffers under 8% of cell area | tile 3.81% (1,708 cells); top 5.55% (3,532 hold cells, 258.6 of 4,662.9 um2) | `checks/hold_buffer_area.tcl`, `top-route-20` |
 | power | 91.47 mW at TT on the workload (estimate, SRAMs at the given powers) | top sign-off `power`, `top-route-20` |
 | coverage 90% of lines and branches | 100% of lines and 99.5% of branches at the top | top sign-off coverage, `top-route-20` |
